@@ -1,0 +1,431 @@
+Willowherb-AGG specification
+============================
+
+Willowherb-AGG is the partial-aggregate combiner of the query-offload SmartNIC.
+It merges key-sorted runs from up to 64 senders into one aggregate per distinct
+group key and sends the aggregates out in ascending key order. The block is
+built in ASAP7 for a 900 MHz core clock. The top level, ``agg_combiner``, holds
+four placements of one hardened partition, ``agg_partition``, and each partition
+holds eight two-port SRAM macros, 32 in all.
+
+The ports, registers and the outcome of every collision are tabulated in
+*Willowherb-AGG interface*. This document gives the function, the pipeline,
+clocks and resets, test modes and the physical plan.
+
+Function
+--------
+
+Records
+~~~~~~~
+
+Every record on ingress, between the levels and on egress is 256 bits wide.
+
+========= ======== ===========================================================
+Bits      Field    Meaning
+========= ======== ===========================================================
+63:0      key      Group key, unsigned.
+127:64    sum      Partial sum, wraps modulo 2^64.
+159:128   count    Partial count, unsigned, wraps modulo 2^32.
+191:160   minimum  Partial minimum, signed two's complement.
+223:192   maximum  Partial maximum, signed two's complement.
+224       last     Ingress: the sender's final record of its run. Partition
+                   output: the partition's final record of the merge. Egress:
+                   the final aggregate of the merge.
+225       dup      Reserved for the duplicate flag of the receive engine.
+                   Carried unchanged through every stage.
+255:226   meta     Carried unchanged.
+========= ======== ===========================================================
+
+Aggregation
+~~~~~~~~~~~
+
+A merge covers the senders whose bits are set in the active mask when the
+merge starts. Each active sender delivers one run: records in non-decreasing
+key order, the final one marked ``last``. The combiner sends one aggregate for
+each distinct key found in the runs, in strictly ascending key order. For the
+records ``r1 .. rn`` of one key, taken in merge order, the aggregate is:
+
+* key: the common key;
+* sum: the sum of the sums, modulo 2^64;
+* count: the sum of the counts, modulo 2^32;
+* minimum and maximum: the signed minimum of the minima and the signed maximum
+  of the maxima;
+* bits 255:225: those of ``r1``;
+* bit 224: set only on the final aggregate of the merge.
+
+Merge order is the order in which the final merge takes records. Records of
+equal key are taken by partition number first and then by leaf number, both
+lowest first, and the records of one sender in arrival order. Sender ``s``
+lives in partition ``s[1:0]`` at leaf ``s[5:2]``, so for equal keys the order
+is by ``s[1:0]`` and then by ``s[5:2]``. Only bits 255:225 depend on this order.
+
+A merge with an empty mask completes without an egress record.
+
+Sizing
+~~~~~~
+
+``LEAVES`` in the package ``agg_pkg`` sets the leaves per partition and so the
+sender count, ``4 x LEAVES``. It is 16. The requirements allow 12 to 16, chosen
+from the first synthesis with the pop rate unchanged. A sender ID of
+``4 x LEAVES`` or more is an error.
+
+Ingress and credits
+-------------------
+
+Ingress is a credit-based link. The link partner keeps one credit counter for
+each sender and may present a record for sender ``s`` only while its counter
+for ``s`` is above zero. Every record presented with ``ing_valid`` is taken in
+that cycle; there is no back pressure.
+
+``core_rst_n`` resets the combiner and the partner's credit counters together,
+so both start from zero. Each side releases the reset through its own
+synchronizer. The partner must accept credits from the 16th rising edge of
+``core_clk`` after ``core_rst_n`` rises. The combiner sends no credit before the
+32nd rising edge, so the two releases may differ by up to 16 cycles.
+
+After reset the combiner grants 16 credits to every sender below
+``4 x LEAVES``, one sender per cycle with ``crd_count = 16``. Thereafter it
+returns one credit for each record that leaves a sender's ring (a pop), and
+coalesces the credits of one sender that are still waiting into one
+``(crd_sender, crd_count)`` beat. At most one beat leaves per cycle. A sender
+with waiting credits is served within 64 cycles; the order of service between
+senders is not specified.
+
+A record is dropped, and counted, when its sender ID is ``4 x LEAVES`` or more
+(``ERR_SENDER``), or when the partner holds no credit for that sender
+(``ERR_CREDIT``). A record that holds a credit is stored in its sender's ring
+whether or not the sender is active, so a run may arrive before its merge is
+started.
+
+Partition
+---------
+
+Each partition serves 16 senders. A sender has a ring of 16 records in SRAM
+with its write pointer, read pointer and fill count in flops, and its head and
+next keys, each with a valid bit, in flops. The ``last`` bit of each of the 16
+ring slots is kept in flops too, so that a pop knows at once whether it ends
+the sender's run.
+
+Memories
+~~~~~~~~
+
+The eight macros are ``fakeregfile_128x64`` of the ASAP7 platform, 128 rows of
+64 bits with one read and one write port, both clocked by ``core_clk``. Bank
+``leaf[3]`` holds a sender's records at row ``{leaf[2:0], slot[3:0]}``. Lane 0
+holds the key, lane 1 the sum, lane 2 the count and minimum, lane 3 the maximum
+and metadata. A record is written to all four lanes of its bank in the cycle
+after it reaches the partition's port register.
+
+The macro's read data for a row that is written in the same cycle is undefined;
+the design never uses it. A read with an unknown address or enable corrupts the
+data, in the project's model as in a real macro. The platform ships a
+typical-only Liberty view (clock to data 218 ps, setup and hold 50 ps), so all
+timing through the macros is an estimate and carries a 10% derate.
+
+Leaves and the tournament
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A leaf takes part in the merge when its sender is active and not finished. A
+sender is finished once its ``last`` record has been popped, and is unfinished
+again at the next start that makes it active.
+
+An arriving record is placed against the read pointer after the current
+cycle's pop. If it lands in slot ``rd`` its key is loaded into head, if in slot
+``rd+1`` into next, and later slots stay in SRAM only. A refill of next from
+SRAM is issued only for a slot written before the decision cycle.
+
+The tree has two levels. Each of the four level-1 nodes compares the heads of
+its four leaves in every cycle and registers the smallest valid head of a
+participating leaf, ties to the lower leaf, with a ready bit. Ready is set when
+every participating leaf of the group has a valid head. The root pops when all
+four ready bits are set, at least one leaf participates, an output credit is
+free, and it did not pop in the previous cycle. It takes the smallest of the
+four registered winners, ties to the lower node.
+
+=========== ===================================================================
+Cycle       Work
+=========== ===================================================================
+D           The root pops one sender. The winning key and leaf are registered
+            and travel with the payload. The sender's head takes its next key.
+            The slot's ``last`` flop marks the sender finished. Lanes 1 to 3 are
+            addressed at the popped slot, lane 0 at the slot two ahead for the
+            refill. A credit for the sender is sent to the top.
+D+1         SRAM read. The winner's level-1 node compares with the new head.
+D+2         The root may pop again. The refill key is written to next, and is
+            passed to head if the same sender won again. The payload (the
+            carried key and lanes 1 to 3) is registered.
+D+3         Pipeline register halfway to the pin edge.
+D+4         Output register at the pin edge drives ``out_valid``.
+=========== ===================================================================
+
+The compare-and-select at the root and the head refill form a loop of one
+cycle, and the level-1 compare follows in the next, so a partition pops at most
+once every two cycles. A pop leaves the partition at most five cycles after the
+root decides it (cycle D+4 at the latest); an assertion in the partition checks
+this bound.
+
+Output, credits and end of merge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition output has no ready. The top owns an eight-entry buffer for each
+partition and pulses ``out_credit`` for each entry that it takes. The
+partition's output credit counter starts at eight, is decremented by each pop
+and incremented by each ``out_credit``.
+
+On ``out_data``, bit 224 marks the partition's final record of the merge: the
+pop that leaves no participating leaf. ``stat_done`` pulses for one cycle in
+the cycle after ``out_valid`` of that record. A partition with no active sender
+pulses ``stat_done`` in the fourth cycle after ``cfg_start`` reaches its port.
+The top ends a partition's part in the merge on ``stat_done``, not on bit 224,
+so that a final record that is later dropped (the duplicate change) still ends
+the partition.
+
+``stat_word[15:0]`` counts the records output in the current merge and is
+cleared by ``cfg_start``. Bits 31:16 are reserved for the duplicate change and
+read zero.
+
+Top
+---
+
+============== ================================================================
+Stage          Work
+============== ================================================================
+ingress        Port register at the south edge, sender and credit checks,
+               steering by ``ing_sender[1:0]``, one register stage north to each
+               partition pair.
+credit         Collects the partitions' credits and the grants after reset and
+               returns one ``(sender, count)`` beat per cycle.
+egress buffers Eight entries of 256 bits per partition, beside its pins.
+final merge    Compares the four buffer heads in one cycle and takes the
+               smallest, ties to the lower partition. It waits while the buffer
+               of any partition that has not ended is empty.
+reducer        Holds one aggregate. A record of equal key is folded in; a record
+               of a new key, or the end of the merge, releases it.
+egress         Two-entry skid buffer, then the output register at the south
+               edge.
+register block AHB-Lite slave on ``fab_clk``.
+============== ================================================================
+
+A partition has ended its part when its ``stat_done`` has been seen and its
+buffer is empty. When all four have ended, the reducer releases its aggregate
+with bit 224 set. The merge is over when that aggregate is accepted at egress,
+or at once if the merge produced no record.
+
+A record leaves the combiner at most six cycles after it leaves its partition
+(the cycle of ``out_valid`` at the partition pin to the cycle of ``egr_valid``)
+when the following all hold: the partition's buffer was empty, no other
+partition that has not ended has an empty buffer, the next record taken by the
+final merge has another key or the merge ends, and ``egr_ready`` is high. An
+assertion in the top checks this bound.
+
+Eight buffer entries are needed for one record a cycle. A taken entry's credit
+returns as a new entry seven cycles later (credit register, partition port
+register, pop, four cycles to the pin, buffer write), and with random keys one
+partition is often taken three or more times in a row. Cycle models gave 0.89
+records a cycle with four entries, 0.997 with six and 1.0 with eight.
+
+Throughput
+~~~~~~~~~~
+
+With keys spread evenly, the combiner accepts one record and merges one record
+per cycle. Keys spread evenly means that every sender's keys are drawn
+uniformly at random over one common range and sorted, and that the link partner
+sends the records of all senders in ascending key order as credits allow.
+
+The workload run of the testbench measures both rates over a steady window. The
+window opens when the 512th record of the merge is accepted at ingress and
+closes when the 512th record from the end is accepted. ``ingress_per_kcycle`` is
+the number of records accepted in the window per 1000 cycles of it.
+``merge_per_kcycle`` is measured the same way at egress: its window runs from
+the aggregate that covers the 512th record in merge order to the one that
+covers the 512th from the end, and it counts the records that the aggregates in
+the window cover. Both figures are rounded to whole numbers and must be 1000.
+
+Control and status
+------------------
+
+Software writes the active mask and then ``CTRL.START``. The register block
+copies the mask into a transfer register, which no reset clears and which is
+not written again while the request is in flight, and raises a request. The
+request crosses to ``core_clk`` through a two-flop synchronizer; the core
+captures the mask from the transfer register, and an acknowledge returns the
+same way (a four-phase handshake). The core accepts a request only while it
+holds no start already pending, so at most one start waits behind a running
+merge.
+
+A start that reaches the core while a merge runs waits, with its mask, until
+the running merge is over, and then starts. ``STATUS.BUSY`` reads 1 from the
+write of ``CTRL.START`` until the merge that it started is over and no other
+start is in flight or pending. A start written while ``STATUS.XFER`` reads 1 is
+ignored.
+
+The core sends a snapshot of its status (merge state, error counters and the
+four partition status words) to the register block at least once every 64
+``core_clk`` cycles, through a second four-phase handshake whose data is held
+stable from request to acknowledge. All status registers are read from one
+snapshot, so they are consistent with each other.
+
+Clocks
+------
+
+========== ========= ============ ==================================================
+Clock      Frequency Period (SDC) Reaches
+========== ========= ============ ==================================================
+core_clk   900 MHz   1111 ps      every core register, the partitions and the macros
+fab_clk    450 MHz   2222 ps      the register block and the fabric side of crossings
+========== ========= ============ ==================================================
+
+The two clocks are asynchronous. Every signal that crosses passes a two-flop
+synchronizer (``agg_sync``), or is data held stable behind such a handshake.
+In the shift and capture modes both clocks run at 10,000 ps.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` assert asynchronously and are released through
+a reset synchronizer (``agg_reset_sync``) in their own domain. Every other
+register takes its domain's synchronized reset as a synchronous reset. Each
+reset also reaches the other domain through a plain two-flop synchronizer, so
+that both of its edges are synchronous there before it clears that domain's
+half of a handshake.
+
+Each reset must be held low for at least 16 cycles of ``core_clk`` and 16
+cycles of ``fab_clk``, with both clocks running. That covers the two-stage
+synchronizers in both domains, the partitions' reset register and the
+handshakes.
+
+A reset of the core alone ends any merge, empties every ring, clears the
+partitions, the egress path and the error counters, drops any start that is
+pending or in flight, and grants the credits again. A new start is needed.
+
+A reset of the fabric alone clears the registers (the active mask reads zero)
+and the fabric half of both handshakes. A running merge, and a start already
+pending in the core, go on to completion. A start whose request is still in
+the crossing when the fabric reset asserts is either carried out whole, with
+the mask that was written, or dropped; it is never carried out with part of a
+mask. ``STATUS.SNAP`` reads 0 until the first snapshot after the reset has
+arrived.
+
+While its logic is in reset a port accepts nothing: ingress records are
+ignored and not counted, and AHB transfers complete with OKAY but have no
+effect and read zero. That holds in the first two cycles after the reset pin
+rises. From the eighth cycle the port works normally; the cycles between are
+not specified.
+
+Test modes
+----------
+
+========= ========= ========= =====================================================
+Mode      test_mode scan_en   Use
+========= ========= ========= =====================================================
+func      0         0         mission mode
+shift     1         1         scan load and unload at 100 MHz
+capture   1         0         scan capture at 100 MHz
+========= ========= ========= =====================================================
+
+Every register except the reset synchronizers is a scan flop. Flops are swapped
+to ``SDFHx1`` after the floorplan and stitched by location after global
+placement. The reset synchronizers keep their asynchronous-reset flops, stay
+off the chains and are bypassed by ``test_mode``. Clock gates are
+``ICGx1_ASAP7_75t_R`` with their test enable on ``scan_en``.
+
+A partition has 16 chains of at most 320 flops on ``scan_in[15:0]`` and
+``scan_out[15:0]``. The top has 40 chains of its own, none over 300 flops,
+fabric and core flops on separate chains, on scan port bits 39:0, and the
+partitions' chains on bits 103:40 (partition ``p`` on ``40 + 16p`` upwards).
+The scan outputs are tied low in the RTL and driven by the stitched chains.
+
+Physical plan
+-------------
+
+Partition
+~~~~~~~~~
+
+Utilization is standard-cell area, scan flops included, over the core area
+less the macros. The first estimate is 3,600 um2 of cells and 2,247 um2 of
+macros (eight of 8.36 x 33.6 um). At 53% the core is
+2,247 + 3,600 / 0.53 = 9,040 um2, which at 1.4:1 gives about 113 x 81 um.
+The short edge (81 um) faces the spine and carries every signal pin, on M2 and
+M4, in the spine's bit order, with the clock pin at its centre. The same
+abstract serves all four placements: the east partitions are placed R0 and the
+west ones MY, so the bit order from north to south is the same on both sides of
+the spine.
+
+The eight macros stand R0 in one row along the north edge, each with a pin
+slot of 5 um on its west side that opens south onto the logic, so no macro's
+pins face another macro. The two banks of a lane stand side by side, and the
+lane 0 pair is nearest the pin edge because it feeds the refill loop. The row
+is 8 x (8.36 + 5) = 107 um long. The leaf flops and the tree lie in the 47 um
+band south of the macros, and the input and output registers at the pin edge.
+
+Signals use M1 to M5. The grid has followpins on M1 and M2, straps on M5 over
+the macros' M4 pins, and M6 straps as the block's supply pins.
+
+Top
+~~~
+
+The die is two partitions wide with a spine of about 50 um between them (the
+egress buffers take about 14 um on each side), and two partitions high with a
+channel of at most 10 um between them: about 280 x 175 um. The ingress, credit
+and egress ports sit at the spine's south end in the query router's order,
+from west to east ``ing_valid``, ``ing_sender``, ``ing_data[0]`` to ``[255]``,
+the credit port, ``egr_valid``, ``egr_ready``, ``egr_data[0]`` to ``[255]``.
+AHB-Lite, ``fab_clk``, ``fab_rst_n`` and the test ports are on the north edge.
+The final merge and the reducer sit at the spine's centre, the register block
+at its north end and the ingress register at its south end.
+
+Top signals use M2 to M7 and cross the partitions on M7 only. The top grid is
+on M8 and M9 and joins the partitions' M6 pins through M7.
+
+Power
+~~~~~
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add: 1.0% for the partition and 2.0% for the top. Each SRAM macro is
+taken as 3 mW. The top is fed from points on its M9 straps at a bump pitch of
+40 um for each rail, the two rails offset by 20 um.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters at the spine's south end. The top's tree reaches the four
+partition clock pins and its own flops, balanced against the clock latency
+that the partition's timing view gives. Each partition builds its own tree
+from its pin, and the macros' clock pins hang on the register tree. ``fab_clk``
+enters on the north edge and reaches only the register block.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, and every top
+register that faces a partition stands beside its pins, so each boundary path
+is one register to one register across a short wire. A path is split at the
+pin as follows (SS corner, from the mean clock arrival):
+
+========= ============== =========================================================
+Direction Delay at pin   Derivation
+========= ============== =========================================================
+input     300 ps (max)   top flop clock to Q (about 60 ps), the wire and a buffer
+                         to the pin (about 100 ps), plus skew between the two
+                         trees, rounded up
+input     20 ps (min)    top flop clock to Q at FF, less the skew allowance
+output    300 ps (max)   the same allowance for the wire, the top's setup and skew
+output    0 ps (min)     the top flop's hold
+========= ============== =========================================================
+
+The budgets leave the partition 811 ps of the 1,111 ps period on each side of
+the pin, less the 35 ps setup uncertainty. Flat timing across both levels is
+the final word on these paths.
+
+Late change
+-----------
+
+After closure the receive engine will mark retransmitted fragments with bit 225
+(dup). Partitions will merge them in order, drop them at the partition output
+and count the drops in ``stat_word[31:16]``. The change will be made as an ECO
+on the frozen partition. To allow it, the flag is stored in SRAM and carried to
+the output stage, the upper status half exists as pins, the end of a
+partition's part is signalled by ``stat_done`` and not by a record, and spare
+cells stand beside the output stage and its credit counter. A dropped record
+has already spent an output credit, so the change must return that credit to
+the partition's own counter in the cycle of the drop.
