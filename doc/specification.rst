@@ -102,7 +102,10 @@ Partition
 
 Each partition serves 16 senders. A sender has a ring of 16 records in SRAM
 with its write pointer, read pointer and fill count in flops, and its head and
-next keys, each with a valid bit, in flops. The ``last`` bit of each of the 16
+next keys in flops. The head holds slot ``rd`` whenever the ring is not empty,
+so its valid bit is the fill count's non-zero test rather than a flop of its
+own, and next is valid when the count is two or more and no refill is in
+flight. The ``last`` bit of each of the 16
 ring slots is kept in flops too, so that a pop knows at once whether it ends
 the sender's run.
 
@@ -170,7 +173,8 @@ Output, credits and end of merge
 The partition output has no ready. The top owns an eight-entry buffer for each
 partition and pulses ``out_credit`` for each entry that it takes. The
 partition's output credit counter starts at eight, is decremented by each pop
-and incremented by each ``out_credit``.
+and incremented by each ``out_credit``. A credit is usable in the cycle in
+which it leaves the partition's port register.
 
 On ``out_data``, bit 224 marks the partition's final record of the merge: the
 pop that leaves no participating leaf. ``stat_done`` pulses for one cycle in
