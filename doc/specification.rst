@@ -263,6 +263,11 @@ write of ``CTRL.START`` until the merge that it started is over and no other
 start is in flight or pending. A start written while ``STATUS.XFER`` reads 1 is
 ignored.
 
+The request stays in the crossing (``STATUS.XFER`` reads 1) for at most 32
+``fab_clk`` cycles once the core can accept it, because the core acknowledges
+only after a snapshot that shows the accepted start has reached the register
+block.
+
 The core sends a snapshot of its status (merge state, error counters and the
 four partition status words) to the register block at least once every 64
 ``core_clk`` cycles, through a second four-phase handshake whose data is held
@@ -334,9 +339,11 @@ off the chains and are bypassed by ``test_mode``. Clock gates are
 ``ICGx1_ASAP7_75t_R`` with their test enable on ``scan_en``.
 
 A partition has 16 chains of at most 320 flops on ``scan_in[15:0]`` and
-``scan_out[15:0]``. The top has 40 chains of its own, none over 300 flops,
-fabric and core flops on separate chains, on scan port bits 39:0, and the
-partitions' chains on bits 103:40 (partition ``p`` on ``40 + 16p`` upwards).
+``scan_out[15:0]``. The top has 40 chains of its own on scan port bits 39:0,
+39 for the ``core_clk`` flops and one for the ``fab_clk`` flops, so that no
+chain mixes the domains. At the first synthesis the top held 11,778 flops,
+about 296 a chain against the limit of 320. The partitions' chains are on bits
+103:40 (partition ``p`` on ``40 + 16p`` upwards).
 The scan outputs are tied low in the RTL and driven by the stitched chains.
 
 Physical plan

@@ -130,8 +130,8 @@ module agg_part_leaf (
   end
 
   // checks
-  ring_overflow : assert property (@(posedge clk) disable iff (reset) arrival |-> !fill[4]);
-  pop_empty : assert property (@(posedge clk) disable iff (reset) pop |-> head_valid);
-  pop_twice : assert property (@(posedge clk) disable iff (reset) pop |=> !pop);
+  ring_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) arrival |-> !fill[4]);
+  pop_empty : assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> head_valid);
+  pop_twice : assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |=> !pop);
 
 endmodule

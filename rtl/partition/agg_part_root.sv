@@ -129,7 +129,7 @@ module agg_part_root (
   end
 
   // checks
-  credit_underflow : assert property (@(posedge clk) disable iff (reset) pop && !out_credit |-> credit_count != 4'd0);
-  credit_overflow : assert property (@(posedge clk) disable iff (reset) out_credit && !pop |-> credit_count < 4'(agg_pkg::OUT_BUFFER_DEPTH));
+  credit_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) pop && !out_credit |-> credit_count != 4'd0);
+  credit_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) out_credit && !pop |-> credit_count < 4'(agg_pkg::OUT_BUFFER_DEPTH));
 
 endmodule

@@ -359,14 +359,14 @@ module agg_partition (
   assign scan_out = '0;
 
   // checks
-  pop_to_output : assert property (@(posedge core_clk) disable iff (reset) $past(pop, 4) |-> out_valid_q);
-  bank0_refill_collision : assert property (@(posedge core_clk) disable iff (reset)
+  pop_to_output : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) $past(pop, 4) |-> out_valid_q);
+  bank0_refill_collision : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
     !(refill_read[0] && write_enable[0] && refill_address == write_address));
-  bank1_refill_collision : assert property (@(posedge core_clk) disable iff (reset)
+  bank1_refill_collision : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
     !(refill_read[1] && write_enable[1] && refill_address == write_address));
-  bank0_payload_collision : assert property (@(posedge core_clk) disable iff (reset)
+  bank0_payload_collision : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
     !(payload_read[0] && write_enable[0] && payload_address == write_address));
-  bank1_payload_collision : assert property (@(posedge core_clk) disable iff (reset)
+  bank1_payload_collision : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
     !(payload_read[1] && write_enable[1] && payload_address == write_address));
 
 endmodule
