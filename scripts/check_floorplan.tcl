@@ -1,0 +1,517 @@
+# Holds a placed partition or top to the floorplan and scan targets of the
+# specification. Run in OpenROAD with CHECK_LEVEL, CHECK_DEF, CHECK_CONFIG and,
+# for the top, CHECK_LEFS (the partition abstract) in the environment.
+set targets {
+  agg_partition {
+    utilization {53.0 8.0}
+    aspect {1.4 0.05}
+    routing_layer M5
+    chains 16
+    chain_limit 320
+  }
+  agg_combiner {
+    utilization_ceiling 70.0
+    die {280.0 175.0 0.03}
+    spine {50.0 2.0}
+    channel_limit 10.0
+    routing_layer M7
+    chains 40
+    chain_limit 300
+    partition_chains 16
+  }
+}
+
+set failures 0
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL: $message"
+}
+proc measured {message} {
+  puts "  $message"
+}
+
+foreach name {CHECK_LEVEL CHECK_DEF CHECK_CONFIG} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL: $name is not set"
+    exit 1
+  }
+}
+set level $::env(CHECK_LEVEL)
+if {![dict exists $targets $level]} {
+  puts "FAIL: no targets for the level $level"
+  exit 1
+}
+set target [dict get $targets $level]
+foreach path [list $::env(CHECK_DEF) $::env(CHECK_CONFIG)] {
+  if {![file readable $path]} {
+    puts "FAIL: cannot read $path"
+    exit 1
+  }
+}
+
+# layout
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+if {[info exists ::env(CHECK_LEFS)]} {
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# the flow's settings
+set settings {}
+set handle [open $::env(CHECK_CONFIG)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
+    dict set settings $key $value
+  }
+}
+close $handle
+
+puts "check_floorplan: $level, $::env(CHECK_DEF)"
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+measured [format "die %.3f x %.3f um, core %.3f x %.3f um" \
+  [um [$die dx]] [um [$die dy]] $core_width $core_height]
+
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set box [$inst getBBox]
+    set dx [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+    set dy [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set macro_area [expr {$macro_area + [um $dx] * [um $dy]}]
+    }
+  } elseif {[$master isCore] || [$master isEndCap]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# utilization
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+measured [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 free of macros)" \
+  $utilization $cell_area $free_area]
+if {[dict exists $target utilization]} {
+  lassign [dict get $target utilization] goal tolerance
+  if {abs($utilization - $goal) > $tolerance} {
+    fail [format "utilization %.1f%% is not within %.1f points of %.1f%%" $utilization $tolerance $goal]
+  }
+}
+if {[dict exists $target utilization_ceiling]} {
+  set ceiling [dict get $target utilization_ceiling]
+  if {$utilization > $ceiling} {
+    fail [format "utilization %.1f%% is over %.1f%%" $utilization $ceiling]
+  }
+}
+
+# aspect and size
+if {[dict exists $target aspect]} {
+  lassign [dict get $target aspect] goal tolerance
+  set aspect [expr {$core_width / $core_height}]
+  measured [format "aspect %.3f:1" $aspect]
+  if {abs($aspect - $goal) > $tolerance} {
+    fail [format "aspect %.3f:1 is not within %.2f of %.2f:1" $aspect $tolerance $goal]
+  }
+}
+if {[dict exists $target die]} {
+  lassign [dict get $target die] goal_width goal_height share
+  foreach {size goal} [list [um [$die dx]] $goal_width [um [$die dy]] $goal_height] {
+    if {abs($size - $goal) > $share * $goal} {
+      fail [format "die edge of %.3f um is not within %.0f%% of %.0f um" $size [expr {100 * $share}] $goal]
+    }
+  }
+}
+
+# macros
+proc box_of {inst} {
+  set box [$inst getBBox]
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+lassign $core_box core_west core_south core_east core_north
+
+if {$level eq "agg_partition"} {
+  # one row of eight R0 along the north edge, lane 0 nearest the west edge,
+  # a 5 um pin slot west of each
+  set row {}
+  foreach inst $macros {
+    lassign [box_of $inst] x_min y_min x_max y_max
+    set orientation [$inst getOrient]
+    measured [format "macro %s %s at %.3f %.3f" [$inst getName] $orientation $x_min $y_min]
+    if {$orientation ne "R0"} {
+      fail "macro [$inst getName] is $orientation, not R0"
+    }
+    if {$core_north - $y_max > 1.0} {
+      fail [format "macro %s stands %.3f um below the north edge" [$inst getName] [expr {$core_north - $y_max}]]
+    }
+    lappend row [list $x_min $x_max [$inst getName]]
+  }
+  if {[llength $row] != 8} {
+    fail "found [llength $row] macros, not 8"
+  }
+  set row [lsort -real -index 0 $row]
+  set previous $core_west
+  foreach entry $row {
+    lassign $entry x_min x_max name
+    set slot [expr {$x_min - $previous}]
+    if {$slot < 4.99} {
+      fail [format "pin slot west of %s is %.3f um, under 5 um" $name $slot]
+    }
+    set previous $x_max
+  }
+  foreach entry [lrange $row 0 1] {
+    if {![regexp {lane\D*0} [lindex $entry 2]]} {
+      fail "[lindex $entry 2] stands nearest the pin edge, not a lane 0 bank"
+    }
+  }
+} else {
+  set placement {
+    u_part0 north west MY
+    u_part1 north east R0
+    u_part2 south west MY
+    u_part3 south east R0
+  }
+  set boxes {}
+  foreach {name row column orientation} $placement {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "no partition $name"
+      continue
+    }
+    lassign [box_of $inst] x_min y_min x_max y_max
+    dict set boxes $name [list $x_min $y_min $x_max $y_max]
+    measured [format "partition %s %s at %.3f %.3f" $name [$inst getOrient] $x_min $y_min]
+    if {[$inst getOrient] ne $orientation} {
+      fail "partition $name is [$inst getOrient], not $orientation"
+    }
+    set edge_x [expr {$column eq "west" ? $x_min - $core_west : $core_east - $x_max}]
+    set edge_y [expr {$row eq "south" ? $y_min - $core_south : $core_north - $y_max}]
+    if {abs($edge_x) > 0.5 || abs($edge_y) > 0.5} {
+      fail [format "partition %s is not at the %s-%s corner of the core (%.3f, %.3f um off)" \
+        $name $row $column $edge_x $edge_y]
+    }
+  }
+  if {[dict size $boxes] == 4} {
+    # spine and channels
+    set spine_north [expr {[lindex [dict get $boxes u_part1] 0] - [lindex [dict get $boxes u_part0] 2]}]
+    set spine_south [expr {[lindex [dict get $boxes u_part3] 0] - [lindex [dict get $boxes u_part2] 2]}]
+    set channel_west [expr {[lindex [dict get $boxes u_part0] 1] - [lindex [dict get $boxes u_part2] 3]}]
+    set channel_east [expr {[lindex [dict get $boxes u_part1] 1] - [lindex [dict get $boxes u_part3] 3]}]
+    measured [format "spine %.3f um (north) %.3f um (south), channels %.3f um (west) %.3f um (east)" \
+      $spine_north $spine_south $channel_west $channel_east]
+    lassign [dict get $target spine] goal tolerance
+    foreach spine [list $spine_north $spine_south] {
+      if {abs($spine - $goal) > $tolerance} {
+        fail [format "spine of %.3f um is not within %.1f um of %.1f um" $spine $tolerance $goal]
+      }
+    }
+    foreach channel [list $channel_west $channel_east] {
+      if {$channel > [dict get $target channel_limit] || $channel < 0} {
+        fail [format "channel of %.3f um between partitions is outside 0 to %.1f um" \
+          $channel [dict get $target channel_limit]]
+      }
+    }
+    set spine_west [lindex [dict get $boxes u_part0] 2]
+    set spine_east [lindex [dict get $boxes u_part1] 0]
+  }
+}
+
+# pins
+proc pin_shape {bterm} {
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      return [list $layer [um [expr {([$shape xMin] + [$shape xMax]) / 2}]] \
+        [um [expr {([$shape yMin] + [$shape yMax]) / 2}]]]
+    }
+  }
+  return {}
+}
+lassign [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] die_west die_south die_east die_north
+
+set signal_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  lappend signal_ports [$bterm getName]
+}
+
+# Checks that every named pin is placed on one edge on the given layers, in
+# increasing position along that edge.
+proc check_edge {names edge layers axis direction} {
+  global block die_west die_south die_east die_north
+  set previous ""
+  set misplaced 0
+  set disordered 0
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      fail "no port $name"
+      continue
+    }
+    set shape [pin_shape $bterm]
+    if {$shape eq ""} {
+      fail "port $name is not placed"
+      continue
+    }
+    lassign $shape layer x y
+    set on_edge [switch $edge {
+      west { expr {abs($x - $die_west) < 0.5} }
+      east { expr {abs($x - $die_east) < 0.5} }
+      south { expr {abs($y - $die_south) < 0.5} }
+      north { expr {abs($y - $die_north) < 0.5} }
+    }]
+    if {!$on_edge || $layer ni $layers} {
+      if {$misplaced < 5} {
+        fail [format "pin %s is on %s at %.3f %.3f, not on the %s edge on %s" $name $layer $x $y $edge [join $layers /]]
+      }
+      incr misplaced
+    }
+    set position [expr {$axis eq "x" ? $x : $y}]
+    if {$previous ne "" && $direction * ($position - $previous) <= 0} {
+      if {$disordered < 5} {
+        fail [format "pin %s at %.3f is out of order after %.3f" $name $position $previous]
+      }
+      incr disordered
+    }
+    set previous $position
+  }
+  measured "[llength $names] pins on the $edge edge, $misplaced off the edge or layer, $disordered out of order"
+  return [expr {$misplaced + $disordered}]
+}
+
+if {$level eq "agg_partition"} {
+  source [file join [file dirname [info script]] .. flow pin_order.tcl]
+  set order $partition_pin_order
+  check_edge $order west {M2 M4} y -1
+  set clock_y [lindex [pin_shape [$block findBTerm core_clk]] 2]
+  set middle [expr {($die_south + $die_north) / 2}]
+  measured [format "core_clk %.3f um from the edge's centre" [expr {$clock_y - $middle}]]
+  if {abs($clock_y - $middle) > 1.0} {
+    fail [format "core_clk is %.3f um from the centre of the pin edge" [expr {$clock_y - $middle}]]
+  }
+} else {
+  source [file join [file dirname [info script]] .. flow agg_combiner pin_order.tcl]
+  set order [concat $top_south_pins $top_north_pins]
+  check_edge $top_south_pins south $top_pin_layers x 1
+  check_edge $top_north_pins north $top_pin_layers x 1
+  if {[info exists spine_west]} {
+    set outside 0
+    foreach name $order {
+      set shape [pin_shape [$block findBTerm $name]]
+      if {$shape eq ""} continue
+      set x [lindex $shape 1]
+      if {$x < $spine_west || $x > $spine_east} {
+        incr outside
+      }
+    }
+    measured "$outside pins outside the spine's span"
+    if {$outside} {
+      fail "$outside pins lie outside the spine between [format %.3f $spine_west] and [format %.3f $spine_east] um"
+    }
+  }
+}
+set unordered [lmap name $signal_ports { expr {$name in $order ? [continue] : $name} }]
+if {[llength $unordered]} {
+  fail "ports outside the committed order: [lrange $unordered 0 9]"
+}
+
+# routing layers
+set limit [dict get $target routing_layer]
+set limit_level [[$tech findLayer $limit] getRoutingLevel]
+if {![dict exists $settings MAX_ROUTING_LAYER]} {
+  fail "the flow sets no MAX_ROUTING_LAYER"
+} else {
+  set setting [dict get $settings MAX_ROUTING_LAYER]
+  measured "MAX_ROUTING_LAYER $setting, limit $limit"
+  set layer [$tech findLayer $setting]
+  if {$layer eq "NULL" || [$layer getRoutingLevel] > $limit_level} {
+    fail "MAX_ROUTING_LAYER $setting is above $limit"
+  }
+}
+set high_pins 0
+foreach name $signal_ports {
+  set shape [pin_shape [$block findBTerm $name]]
+  if {$shape ne "" && [[$tech findLayer [lindex $shape 0]] getRoutingLevel] > $limit_level} {
+    incr high_pins
+  }
+}
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getRoutingLevel] > $limit_level} {
+      incr high_wires
+      break
+    }
+  }
+}
+measured "$high_pins pins and $high_wires nets above $limit"
+if {$high_pins || $high_wires} {
+  fail "$high_pins pins and $high_wires nets use layers above $limit"
+}
+if {$level eq "agg_combiner"} {
+  # Top signals cross a partition on M7 alone.
+  foreach name {u_part0 u_part1 u_part2 u_part3} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set inst_area [expr {double([$box getDX]) * [$box getDY]}]
+    foreach layer_name {M2 M3 M4 M5 M6} {
+      set covered 0.0
+      foreach obstruction [$block getObstructions] {
+        set area [$obstruction getBBox]
+        if {[[$area getTechLayer] getName] ne $layer_name} continue
+        set dx [expr {min([$area xMax], [$box xMax]) - max([$area xMin], [$box xMin])}]
+        set dy [expr {min([$area yMax], [$box yMax]) - max([$area yMin], [$box yMin])}]
+        if {$dx > 0 && $dy > 0} {
+          set covered [expr {$covered + double($dx) * $dy}]
+        }
+      }
+      if {$covered / $inst_area < 0.95} {
+        fail [format "%s is only %.0f%% blocked on %s" $name [expr {100 * $covered / $inst_area}] $layer_name]
+      }
+    }
+  }
+}
+
+# scan chains
+# Each chain is followed from its scan_in port through SI and QN to a
+# scan_out port.
+proc scan_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      if {[string match scan_in* $pin]} {
+        lappend loads $iterm
+      }
+    } elseif {$pin eq "SI"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc buffer_load {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|HB)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+set chains {}
+set passes 0
+set broken 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} continue
+  set net [$bterm getNet]
+  set length 0
+  set ending ""
+  set through_partition 0
+  while {$net ne "NULL"} {
+    foreach out [$net getBTerms] {
+      if {[string match scan_out* [$out getName]]} {
+        set ending [$out getName]
+      }
+    }
+    if {$ending ne ""} break
+    set loads [scan_loads $net]
+    if {![llength $loads]} {
+      # port and repair buffers stand between stages
+      set buffer [buffer_load $net]
+      if {$buffer eq "NULL"} break
+      set net [[$buffer findITerm Y] getNet]
+      continue
+    }
+    if {[llength $loads] != 1} break
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock]} {
+      # a partition's chain passes through as one stage
+      regexp {\[(\d+)\]} [[$load getMTerm] getName] -> inner
+      set out [$inst findITerm "scan_out\[$inner\]"]
+      set through_partition 1
+      set net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
+      continue
+    }
+    if {[dict get $scan_flops [$inst getName]]} {
+      fail "flop [$inst getName] lies on two chains"
+      break
+    }
+    dict set scan_flops [$inst getName] 1
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$ending eq ""} {
+    incr broken
+    continue
+  }
+  if {$through_partition} {
+    incr passes
+    if {$length} {
+      fail "chain from scan_in\[$bit\] holds $length top flops as well as a partition chain"
+    }
+  } else {
+    dict set chains $bit $length
+  }
+}
+set unchained [llength [lmap {name seen} $scan_flops { expr {$seen ? [continue] : $name} }]]
+set longest [expr {[dict size $chains] ? [tcl::mathfunc::max {*}[dict values $chains]] : 0}]
+measured "[dict size $chains] chains, longest $longest flops, $passes partition chains passed through,\
+$broken scan inputs reach no scan output, [dict size $scan_flops] scan flops, $unchained on no chain"
+if {[dict size $chains] != [dict get $target chains]} {
+  fail "[dict size $chains] chains, not [dict get $target chains]"
+}
+if {$longest > [dict get $target chain_limit]} {
+  fail "a chain holds $longest flops, over [dict get $target chain_limit]"
+}
+if {[dict exists $target partition_chains] && $passes != 4 * [dict get $target partition_chains]} {
+  fail "$passes partition chains reach the top's ports, not [expr {4 * [dict get $target partition_chains]}]"
+}
+if {$unchained} {
+  fail "$unchained scan flops are on no chain"
+}
+
+if {$failures} {
+  puts "check_floorplan: FAIL ($failures)"
+  exit 1
+}
+puts "check_floorplan: PASS"
+exit 0
