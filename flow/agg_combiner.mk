@@ -35,7 +35,7 @@ $(TOP)/synth/agg_combiner.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PA
 	SYNTH_BLOCK_LEFS=$(abspath $(TOP_PARTITION_LEF)) \
 	  $(call synthesize,agg_combiner,$(TOP)/synth/files.f,constraints/agg_combiner/func.sdc,$(TOP)/synth) \
 	  > $(TOP)/synth/synth.log 2>&1 || (tail -20 $(TOP)/synth/synth.log; exit 1)
-	grep FLOW-040 $(TOP)/synth/synth.log
+	cat $(TOP)/synth/results.txt
 
 # floorplan, partitions, pins, taps, grid and the scan swap
 agg_combiner-floorplan: $(TOP_RESULTS)/2_floorplan.odb

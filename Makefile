@@ -1,0 +1,57 @@
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include tools/checks.mk
+include flow/agg_partition.mk
+include flow/agg_combiner.mk
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_LEF)/fakeregfile_128x64.lef
+
+.PHONY: help bench reset-xcheck agg_partition-scan-shift agg_combiner-scan-shift flat-timing \
+  agg_partition-placed-check agg_partition-check agg_partition-early ci
+
+help:
+	@echo "bench                     testbench, design and lock checks of both levels"
+	@echo "agg_partition-place       partition from synthesis through placement"
+	@echo "agg_partition-abstract    partition abstract and timing views"
+	@echo "agg_combiner-place        top from synthesis through placement"
+	@echo "agg_partition-placed-check  legal placement, supplies and constraints"
+	@echo "agg_partition-check       floorplan and scan targets of the partition"
+	@echo "agg_partition-equivalence placed netlist against the RTL"
+	@echo "reset-xcheck              four-state check of the control outputs after reset"
+	@echo "agg_partition-scan-shift  scan flush through every partition chain"
+	@echo "ci                        everything that CI runs"
+
+# testbench and sign-off configuration
+bench:
+	signoff run signoff/agg_partition.toml --only lock,design,bench --out build/bench/agg_partition
+	signoff run signoff/agg_combiner.toml --only lock,design,bench --out build/bench/agg_combiner
+
+# own checks
+reset-xcheck:
+	CHECK_SIMULATE='$(call check_simulate,reset_xcheck_tb)' scripts/reset_xcheck build/checks/reset_xcheck
+
+agg_partition-scan-shift: build/agg_partition/placed.v
+	CHECK_SIMULATE='$(call check_simulate,scan_shift_tb)' scripts/scan_shift $< agg_partition 16 build/checks/agg_partition-scan-shift
+
+agg_combiner-scan-shift: build/agg_combiner/placed.v build/agg_partition/placed.v
+	CHECK_SIMULATE='$(call check_simulate,scan_shift_tb)' scripts/scan_shift --partition build/agg_partition/placed.v $< agg_combiner 104 build/checks/agg_combiner-scan-shift
+
+FLAT_TOP ?= build/signoff/agg_combiner
+FLAT_PARTITION ?= build/signoff/agg_partition
+flat-timing:
+	CHECK_TIMER='$(CHECK_TIMER)' scripts/flat_timing $(FLAT_TOP) $(FLAT_PARTITION) build/checks/flat-timing
+
+agg_partition-placed-check: build/agg_partition/placed.def
+	PLACED_DEF=$< PLACED_SDC=constraints/agg_partition/func.sdc PLACED_LEFS='$(KIT_LEFS)' \
+	  PLACED_LIBS='$(call PARTITION_LIBS,SS)' openroad -exit scripts/check_placed.tcl
+
+agg_partition-check: build/agg_partition/placed.def scripts/check_floorplan.tcl
+	CHECK_LEVEL=agg_partition CHECK_DEF=$< CHECK_CONFIG=flow/agg_partition/config.mk \
+	  openroad -exit scripts/check_floorplan.tcl
+
+agg_partition-early: build/agg_partition/placed.def
+	signoff run signoff/agg_partition.toml --early $< --out build/agg_partition/early

@@ -1,0 +1,96 @@
+PARTITION := build/agg_partition
+PARTITION_RESULTS := $(PARTITION)/results/asap7/agg_partition/base
+PARTITION_RTL := rtl/agg_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
+PARTITION_SDC := $(wildcard constraints/agg_partition/*.sdc)
+PARTITION_HOOKS := flow/agg_partition/config.mk flow/pin_order.tcl flow/scan/swap.tcl flow/scan/stitch.tcl \
+  $(foreach hook,outline pins macros taps pdn,flow/agg_partition/$(hook).tcl)
+PARTITION_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+# The platform sets its own list of barred cells, so the flow gets this one on
+# the command line. DFFHQx4 has no scan twin.
+PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL*
+
+partition_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/agg_partition/config.mk) \
+  WORK_HOME=$(abspath $(PARTITION)) \
+  DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+  $(FLOW_TOOLS) \
+  -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.v \
+  -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.sdc
+
+.PHONY: agg_partition-synth agg_partition-floorplan agg_partition-place agg_partition-abstract
+
+# synthesis
+agg_partition-synth: $(PARTITION)/synth/agg_partition.v
+
+$(PARTITION)/synth/agg_partition.v: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl
+	mkdir -p $(PARTITION)/synth
+	printf '%s\n' $(PARTITION_RTL) > $(PARTITION)/synth/files.f
+	$(call synthesize,agg_partition,$(PARTITION)/synth/files.f,constraints/agg_partition/flow.sdc,$(PARTITION)/synth) \
+	  > $(PARTITION)/synth/synth.log 2>&1 || (tail -20 $(PARTITION)/synth/synth.log; exit 1)
+	cat $(PARTITION)/synth/results.txt
+
+# floorplan, macros, taps, grid and the scan swap
+# The flow reads a copy of the netlist and a one-line SDC that sources the
+# project's own, so that the constraints still find the files they source.
+agg_partition-floorplan: $(PARTITION_RESULTS)/2_floorplan.odb
+
+$(PARTITION_RESULTS)/2_floorplan.odb: $(PARTITION)/synth/agg_partition.v $(PARTITION_SDC) $(PARTITION_HOOKS)
+	mkdir -p $(PARTITION_RESULTS)
+	cp $(PARTITION)/synth/agg_partition.v $(PARTITION_RESULTS)/1_2_yosys.v
+	echo "source $(abspath constraints/agg_partition/flow.sdc)" > $(PARTITION_RESULTS)/1_2_yosys.sdc
+	$(partition_flow) do-1_synth do-floorplan
+
+# global placement, scan stitching, repair and detailed placement
+agg_partition-place: $(PARTITION)/placed.def
+
+$(PARTITION_RESULTS)/3_place.odb: $(PARTITION_RESULTS)/2_floorplan.odb flow/scan/stitch.tcl
+	$(partition_flow) do-place
+
+$(PARTITION)/placed.def: $(PARTITION_RESULTS)/3_place.odb flow/agg_partition/export.tcl
+	EXPORT_DB=$< EXPORT_DEF=$@ EXPORT_NETLIST=$(PARTITION)/placed.v \
+	  $(call pnr_script,flow/agg_partition/export.tcl) > $(PARTITION)/export.log 2>&1 \
+	  || (tail -20 $(PARTITION)/export.log; exit 1)
+
+# abstract and timing views of the placed partition for the top
+# Each corner is written in a session of its own, from constraints without
+# drivers, so that neither the other corner nor a driving cell leaks into it.
+agg_partition-abstract: $(PARTITION)/views/agg_partition_slow.lib $(PARTITION)/views/agg_partition_fast.lib
+
+$(PARTITION)/views/agg_partition_%.lib: $(PARTITION_RESULTS)/3_place.odb flow/agg_partition/views.tcl $(PARTITION_SDC)
+	mkdir -p $(PARTITION)/views
+	VIEW_CORNER=$* VIEW_DB=$< VIEW_OUT=$(PARTITION)/views \
+	  VIEW_LIBS="$(call PARTITION_LIBS,$(if $(filter slow,$*),SS,FF))" \
+	  VIEW_SDC=constraints/agg_partition/view.sdc \
+	  $(call pnr_script,flow/agg_partition/views.tcl) > $(PARTITION)/views/$*.log 2>&1 \
+	  || (tail -20 $(PARTITION)/views/$*.log; exit 1)
+
+# timing of the placed partition in each mode, one corner a session
+PARTITION_TIMING := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(PARTITION)/timing/$(mode)_$(corner).txt))
+
+.PHONY: agg_partition-timing
+agg_partition-timing: $(PARTITION_TIMING)
+
+$(PARTITION)/timing/%.txt: $(PARTITION_RESULTS)/3_place.odb flow/agg_partition/report.tcl $(PARTITION_SDC)
+	mkdir -p $(PARTITION)/timing
+	REPORT_DB=$< REPORT_SDC=constraints/agg_partition/$(word 1,$(subst _, ,$*)).sdc \
+	  REPORT_LIBS="$(call PARTITION_LIBS,$(if $(filter slow,$(word 2,$(subst _, ,$*))),SS,FF))" \
+	  $(call pnr_script,flow/agg_partition/report.tcl) > $@ 2>&1 || (tail -20 $@; exit 1)
+
+# trial global route of the placed partition
+$(PARTITION)/congestion.txt: $(PARTITION_RESULTS)/3_place.odb flow/agg_partition/congestion.tcl
+	CONGESTION_DB=$< CONGESTION_REPORT=$(PARTITION)/congestion.rpt \
+	  $(call pnr_script,flow/agg_partition/congestion.tcl) > $@ 2>&1 || (tail -20 $@; exit 1)
+	grep -A8 'Final congestion report' $@
+
+# picture of the placed partition
+$(PARTITION)/placed.png: $(PARTITION)/placed.def flow/agg_partition/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/agg_partition/picture.tcl > $(PARTITION)/picture.log 2>&1 \
+	  || (tail -20 $(PARTITION)/picture.log; exit 1)
+
+# equivalence of the placed netlist with the RTL
+.PHONY: agg_partition-equivalence
+agg_partition-equivalence: $(PARTITION)/placed.def
+	$(call equivalence,agg_partition,$(PARTITION)/synth/files.f,$(PARTITION)/placed.v,$(PARTITION)/synth/stages,$(PARTITION)/equivalence,$(call PARTITION_LIBS,SS))
