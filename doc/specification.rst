@@ -65,9 +65,14 @@ Sizing
 ~~~~~~
 
 ``LEAVES`` in the package ``agg_pkg`` sets the leaves per partition and so the
-sender count, ``4 x LEAVES``. It is 16. The requirements allow 12 to 16, chosen
-from the first synthesis with the pop rate unchanged. A sender ID of
-``4 x LEAVES`` or more is an error.
+sender count, ``4 x LEAVES``. The requirements allow 12 to 16, chosen from the
+first synthesis to come nearest 25,000 cells per partition and 117,000 in all,
+with the pop rate unchanged. The first synthesis at 16 leaves gave 15,917
+cells per partition (4,083 flops) and 25,649 for the top, 89,300 in all, so
+``LEAVES`` stays at 16, the largest allowed, and the planned size is corrected
+to about 16,000 cells per partition and 26,000 for the top. No logic was added
+to reach the first estimate. A sender ID of ``4 x LEAVES`` or more is an error,
+which cannot occur at 16 leaves.
 
 Ingress and credits
 -------------------
@@ -353,21 +358,28 @@ Partition
 ~~~~~~~~~
 
 Utilization is standard-cell area, scan flops included, over the core area
-less the macros. The first estimate is 3,600 um2 of cells and 2,247 um2 of
-macros (eight of 8.36 x 33.6 um). At 53% the core is
-2,247 + 3,600 / 0.53 = 9,040 um2, which at 1.4:1 gives about 113 x 81 um.
-The short edge (81 um) faces the spine and carries every signal pin, on M2 and
-M4, in the spine's bit order, with the clock pin at its centre. The same
-abstract serves all four placements: the east partitions are placed R0 and the
-west ones MY, so the bit order from north to south is the same on both sides of
-the spine.
+less the macros. The first synthesis gave 2,637 um2 of cells with every flop
+grown to its scan flop, and the macros take 2,247 um2 (eight of
+8.36 x 33.6 um). At 53% the core is 2,247 + 2,637 / 0.53 = 7,222 um2, which at
+1.4:1 gives 100.6 x 72.1 um. The die adds a margin of 1.08 um on each side.
 
 The eight macros stand R0 in one row along the north edge, each with a pin
-slot of 5 um on its west side that opens south onto the logic, so no macro's
-pins face another macro. The two banks of a lane stand side by side, and the
-lane 0 pair is nearest the pin edge because it feeds the refill loop. The row
-is 8 x (8.36 + 5) = 107 um long. The leaf flops and the tree lie in the 47 um
-band south of the macros, and the input and output registers at the pin edge.
+slot on its west side that opens south onto the logic, so no macro's pins
+face another macro. The row must fit the 100.6 um core, so each slot is
+(100.6 - 8 x 8.36) / 8 = 4.2 um wide. The two banks of a lane stand side by
+side, and the lane 0 pair is nearest the pin edge because it feeds the refill
+loop. The leaf flops and the tree lie in the 38 um band south of the macros,
+and the input and output registers at the pin edge.
+
+The west edge (the short edge, 74.3 um) faces the spine and carries every
+signal pin, on M2 and M4, in the spine's bit order. The pins stand beside the
+logic band only, from 2 um to about 37 um, with the clock pin at the centre
+of that range. A pin beside the macro row would have to turn south through
+the first macro's slot, which that macro's own wires fill; a trial with pins
+along the whole edge overflowed the global route by 2,346 tracks there. The
+same abstract serves all four placements: the east partitions are placed R0
+and the west ones MY, so the bit order from north to south is the same on
+both sides of the spine.
 
 Signals use M1 to M5. The grid has followpins on M1 and M2, straps on M5 over
 the macros' M4 pins, and M6 straps as the block's supply pins.
@@ -377,7 +389,8 @@ Top
 
 The die is two partitions wide with a spine of about 50 um between them (the
 egress buffers take about 14 um on each side), and two partitions high with a
-channel of at most 10 um between them: about 280 x 175 um. The ingress, credit
+channel of at most 10 um between them: about 256 x 159 um for a partition die
+of 102.8 x 74.3 um. The ingress, credit
 and egress ports sit at the spine's south end in the query router's order,
 from west to east ``ing_valid``, ``ing_sender``, ``ing_data[0]`` to ``[255]``,
 the credit port, ``egr_valid``, ``egr_ready``, ``egr_data[0]`` to ``[255]``.
