@@ -1,24 +1,68 @@
 {
   "top": "agg_partition",
-  "files": ["rtl/agg_pkg.sv", "rtl/lib/agg_clock_gate.sv", "rtl/lib/agg_sram_2p.sv", "rtl/partition/*.sv"],
+  "files": [
+    "rtl/agg_pkg.sv",
+    "rtl/lib/agg_clock_gate.sv",
+    "rtl/lib/agg_sram_2p.sv",
+    "rtl/partition/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "agg_combiner_tb",
-    "files": ["rtl/lib/agg_reset_sync.sv", "rtl/lib/agg_sync.sv", "rtl/top/*.sv", "model/*.sv", "tb/agg_combiner_tb.sv"],
+    "files": [
+      "rtl/lib/agg_reset_sync.sv",
+      "rtl/lib/agg_sync.sv",
+      "rtl/top/*.sv",
+      "model/*.sv",
+      "tb/agg_combiner_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=arrivals +seed=1",
+      "+test=directed +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=random +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=fabric_reset +seed=1",
+      "+test=both_reset +seed=1",
+      "+test=reset_sweep +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=credits +seed=1",
+      "+test=registers +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/*.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/agg_partition/config.mk", "sdc": ["constraints/agg_partition/func.sdc"]},
+  "flow": {
+    "config": "flow/agg_partition/config.mk",
+    "sdc": [
+      "constraints/agg_partition/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
