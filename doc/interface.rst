@@ -118,6 +118,8 @@ Bit Name      Meaning
 31  SNAP      A snapshot has arrived since the fabric reset.
 === ========= ================================================================
 
+Bits 30:4 read zero.
+
 BUSY reads 1 from the cycle after the data phase of a START write until the
 merge that it started is over, with no gap, provided XFER read 0 before the
 write. Bits 3:2, the error counters and the partition status words come from

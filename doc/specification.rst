@@ -89,7 +89,8 @@ synchronizer. The partner must accept credits from the 16th rising edge of
 32nd rising edge, so the two releases may differ by up to 16 cycles.
 
 After reset the combiner grants 16 credits to every sender below
-``4 x LEAVES``, one sender per cycle with ``crd_count = 16``. Thereafter it
+``4 x LEAVES``, one sender per cycle with ``crd_count = 16``, and has sent
+every grant by the 160th rising edge after ``core_rst_n`` rises. Thereafter it
 returns one credit for each record that leaves a sender's ring (a pop), and
 coalesces the credits of one sender that are still waiting into one
 ``(crd_sender, crd_count)`` beat. At most one beat leaves per cycle. A sender
@@ -239,7 +240,10 @@ Throughput
 With keys spread evenly, the combiner accepts one record and merges one record
 per cycle. Keys spread evenly means that every sender's keys are drawn
 uniformly at random over one common range and sorted, and that the link partner
-sends the records of all senders in ascending key order as credits allow.
+sends the records of all senders in ascending key order as credits allow: in
+each cycle it sends the smallest unsent record among the senders that hold a
+credit. The workload run writes the start once 768 records are stored, so that
+no sender's ring is empty by chance when the merge begins.
 
 The workload run of the testbench measures both rates over a steady window. The
 window opens when the 512th record of the merge is accepted at ingress and
