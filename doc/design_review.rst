@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below is a
+failing case that they worked through by hand. The specification carries every
+fix. A second reading of the plan added five cases (R9 to R13).
+
+A finding is marked covered only when the named run exists and passes on the
+current RTL or layout. Runs are those of the top-level testbench
+(``+test=NAME``) or layout runs recorded under runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With four egress entries per partition, a taken entry's credit returns
+       as a new entry seven cycles later and a partition pops at most every
+       other cycle. Random keys often take one partition three or four times
+       in a row, so its buffer empties and the merge runs near 0.89 records a
+       cycle.
+     - high
+     - Eight entries per partition (six give about 0.997).
+     - ``workload`` (both rates at 1000), ``directed`` case
+       ``next_eight`` (one partition holds the next eight keys) and
+       ``long_row``
+     - covered
+   * - R2
+     - A 4 x 2 macro array cannot be routed. The macro's pins are all on M4
+       at its west edge and M1 to M4 are blocked over it, and partition
+       signals stop at M5 (north-south). Lanes 1 to 3 face the back of the
+       next column, so about 600 nets must pass the 13.8 um left above and
+       below the array.
+     - high
+     - One row of eight macros, R0, along the north edge, each with a 5 um
+       pin slot on its west side opening south onto the logic.
+     - partition global route with no overflow, congestion map and layout
+       picture under runs/
+     - open
+   * - R3
+     - The payload took its key from the head flop, which by then holds the
+       next key: sender 3 with head 100 and next 105 pops 100, head takes
+       105, and record 100's sum and count leave under key 105.
+     - high
+     - The winning key and leaf are registered at the pop and travel with the
+       payload.
+     - every run compares each aggregate field by field with the model;
+       ``directed`` case ``head_next`` (head 100, next 105)
+     - covered
+   * - R4
+     - The root trusted current head valid bits but compared level-1 winners
+       from the previous cycle. At merge start the smallest key loaded last
+       was missed and a larger key was popped first. A dry sender refilled
+       with a smaller key showed the same fault.
+     - high
+     - Every level-1 node recompares every cycle and registers a ready bit
+       with its winner. The root pops only when all four ready bits are set.
+     - ``directed`` cases ``smallest_last`` and ``dry_refill``
+     - covered
+   * - R5
+     - Arriving keys entered whichever flop was empty, and the refill could
+       overwrite next with stale SRAM data, losing a record or repeating one.
+     - high
+     - The slot against the read pointer after the pop decides: slot rd to
+       head, rd+1 to next, later slots to SRAM only. A refill is issued only
+       for a slot written before the decision cycle.
+     - ``directed`` cases ``pop_offsets_one``, ``pop_offsets_two`` and
+       ``pop_offsets_three`` (arrivals at each offset around the pops, with
+       one, two and three records buffered); ``arrivals``
+     - covered
+   * - R6
+     - Credits granted to a sender whose records were then dropped as
+       inactive were never returned, so a later merge waited for that sender
+       forever. After a core reset alone a partner with old credits could
+       overrun a ring.
+     - high
+     - Every credited record is stored, active or not. Mask and start cross
+       together. The core reset clears the partner's counters too and ends
+       the merge.
+     - ``directed`` case ``early_sender`` (back-to-back merges with a
+       sender that sent early), ``core_reset`` (reset in mid-merge, then a
+       new start)
+     - covered
+   * - R7
+     - The top holds about 11,000 flops, so 16 top chains of 320 cannot hold
+       them (the egress buffers alone are 8,192).
+     - high
+     - Top chains sized from the flop count: 40 chains of at most 300, scan
+       port width 104 (40 top chains and 64 partition chains).
+     - chain-length check and the scan shift simulation through every chain
+       (the partition's 16 chains pass; the top's chains are not stitched
+       yet)
+     - open
+   * - R8
+     - Dropping duplicates at the partition output leaks output credits,
+       because the pop has already spent one; after eight duplicates the
+       partition never pops again. A dropped record may also be the final
+       one.
+     - medium
+     - The late change returns the credit to the partition's own counter in
+       the cycle of the drop, and the end of a partition is signalled by
+       ``stat_done`` (see R9).
+     - late-change testbench run with more duplicates than output credits in
+       one partition, one of them final
+     - not built yet
+   * - R9
+     - The late change could not end a partition whose final record is a
+       dropped duplicate: the top ended a partition only on a record with bit
+       224 set, and the frozen top could not be changed.
+     - high
+     - ``stat_done`` pulses the cycle after the final record's output slot,
+       and the top ends a partition on it once its buffer is empty.
+     - ``directed`` cases ``idle_partitions`` and ``empty_mask``; every
+       merge of every run must end
+     - covered for the frozen design; the dropped final record itself is
+       tested with the late change
+   * - R10
+     - The ``last`` bit was only in lane 3 and arrived two cycles after the
+       pop, so a sender's next run, already in its ring, could be popped
+       into the current merge.
+     - high
+     - The ``last`` bit of every ring slot is kept in flops and marks the
+       sender finished in the pop cycle.
+     - ``directed`` case ``next_run_early`` (key 900 ``last`` then key 5
+       of the next run)
+     - covered
+   * - R11
+     - Initial credits could be sent while the link partner was still in
+       reset, and were then lost for good.
+     - high
+     - The partner must count credits from the 16th edge after the reset
+       rises, and the combiner sends none before the 32nd.
+     - ``credits`` (the partner counts from the 16th edge; no beat before
+       the 32nd)
+     - covered
+   * - R12
+     - A fabric reset during the start handshake could clear the mask while
+       the core captured it, or reach core flops asynchronously, and start a
+       merge with part of the mask.
+     - high
+     - The mask stands in a transfer register that no reset clears, and each
+       reset reaches the other domain through a synchronizer on both edges.
+     - ``reset_sweep`` at two clock phases (fabric, core and both resets
+       asserted 0 to 39 core cycles after a START write)
+     - covered
+   * - R13
+     - A start written while a merge ran had no defined outcome.
+     - medium
+     - The start waits, with its mask, until the running merge is over.
+       STATUS.BUSY stays set from the write to the end of its merge.
+     - ``registers`` (start while a merge runs, start during XFER),
+       ``random``
+     - covered
