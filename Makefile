@@ -11,7 +11,7 @@ KIT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(PLATFORM_LEF)/fakeregfile_128x64.lef
 
 .PHONY: help bench reset-xcheck agg_partition-scan-shift agg_combiner-scan-shift flat-timing \
-  agg_partition-placed-check agg_partition-check agg_partition-early ci
+  agg_partition-placed-check agg_partition-check agg_partition-early agg_combiner-early-synth ci
 
 help:
 	@echo "bench                     testbench, design and lock checks of both levels"
@@ -27,8 +27,8 @@ help:
 
 # testbench and sign-off configuration
 bench:
-	signoff run signoff/agg_partition.toml --only lock,design,bench --out build/bench/agg_partition
-	signoff run signoff/agg_combiner.toml --only lock,design,bench --out build/bench/agg_combiner
+	signoff run signoff/agg_partition.toml --only lock,design,bench,coverage,mutants --out build/bench/agg_partition
+	signoff run signoff/agg_combiner.toml --only lock,design,bench,goals,coverage,mutants --out build/bench/agg_combiner
 
 # own checks
 reset-xcheck:
@@ -55,3 +55,23 @@ agg_partition-check: build/agg_partition/placed.def scripts/check_floorplan.tcl
 
 agg_partition-early: build/agg_partition/placed.def
 	signoff run signoff/agg_partition.toml --early $< --out build/agg_partition/early
+
+agg_combiner-early-synth: build/agg_combiner/synth/agg_combiner.v
+	signoff run signoff/agg_combiner.toml --early $< --out build/agg_combiner/early_synth
+
+# continuous integration
+# Every step runs, whatever the one before it gave, and the count closes the run.
+CI_STEPS := bench agg_partition-place agg_partition-placed-check agg_partition-check \
+  agg_partition-equivalence agg_partition-early agg_partition-abstract agg_combiner-synth \
+  agg_combiner-early-synth reset-xcheck agg_partition-scan-shift
+
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
