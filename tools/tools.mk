@@ -11,7 +11,7 @@ comma := ,
 synthesize = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4)
 
 # the stock flow, placed and routed by the router
-FLOW_TOOLS := OPENROAD_EXE=$(PNR) NUM_CORES=$(TOOL_THREADS)
+FLOW_TOOLS := OPENROAD_EXE=$(PNR) NUM_CORES=$(TOOL_THREADS) ROUTER_SETTINGS=$(abspath tools/router.tcl)
 
 # $(call pnr_script,SCRIPT)
 pnr_script = $(PNR) -threads $(TOOL_THREADS) -exit $(1)
