@@ -3,11 +3,12 @@ TOP_RESULTS := $(TOP)/results/asap7/agg_combiner/base
 TOP_RTL := rtl/agg_pkg.sv rtl/lib/agg_clock_gate.sv rtl/lib/agg_reset_sync.sv rtl/lib/agg_sync.sv \
   $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := $(wildcard constraints/agg_combiner/*.sdc)
-TOP_HOOKS := $(wildcard flow/agg_combiner/*.tcl flow/scan/*.tcl) flow/agg_combiner/config.mk
+TOP_HOOKS := $(foreach hook,outline pins pin_order macros pdn,flow/agg_combiner/$(hook).tcl) \
+  $(wildcard flow/scan/*.tcl) flow/agg_combiner/config.mk
 
 # The partition enters the top as a hardened block, by its abstract and its
 # timing views alone.
-TOP_PARTITION_VIEWS := build/agg_partition/views
+TOP_PARTITION_VIEWS ?= build/agg_partition/views
 TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/agg_partition.lef
 TOP_PARTITION_LIBS := $(TOP_PARTITION_VIEWS)/agg_partition_slow.lib $(TOP_PARTITION_VIEWS)/agg_partition_fast.lib
 
@@ -23,7 +24,9 @@ top_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.v \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
-.PHONY: agg_combiner-synth agg_combiner-floorplan agg_combiner-place agg_combiner-check agg_combiner-early
+.PHONY: agg_combiner-synth agg_combiner-floorplan agg_combiner-place agg_combiner-check agg_combiner-early \
+  agg_combiner-placed-check agg_combiner-timing agg_combiner-cts agg_combiner-grt agg_combiner-route \
+  agg_combiner-final agg_combiner-final-timing
 
 # synthesis
 agg_combiner-synth: $(TOP)/synth/agg_combiner.v
@@ -57,6 +60,41 @@ $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb flow/agg_combiner/export.tcl
 	  $(call pnr_script,flow/agg_combiner/export.tcl) > $(TOP)/export.log 2>&1 \
 	  || (tail -20 $(TOP)/export.log; exit 1)
 
+# clock tree, with timing repaired against the built tree
+TOP_TREE_HOOKS := flow/agg_combiner/tree_prepare.tcl flow/agg_combiner/tree_finish.tcl flow/scan/reorder.tcl
+
+agg_combiner-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_TREE_HOOKS) $(TOP_SDC)
+	$(top_flow) do-cts
+
+# global route, judged before the detailed route is started
+agg_combiner-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/agg_combiner/route.tcl
+	$(top_flow) do-5_1_grt
+
+# detailed route and filler cells
+agg_combiner-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final DEF and GDS for sign-off
+TOP_FINAL := $(TOP)/final/agg_combiner.def $(TOP)/final/agg_combiner.gds
+
+agg_combiner-final: $(TOP_FINAL)
+
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb flow/agg_combiner/final.tcl
+	$(top_flow) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
+	$(top_flow) do-gds
+
+$(TOP)/final/agg_combiner.%: $(TOP_RESULTS)/6_final.%
+	mkdir -p $(TOP)/final
+	cp $< $@
+
 $(TOP)/placed.png: $(TOP)/placed.def flow/agg_combiner/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PARTITION_LEF=$(TOP_PARTITION_LEF) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/agg_combiner/picture.tcl > $(TOP)/picture.log 2>&1 \
@@ -64,7 +102,7 @@ $(TOP)/placed.png: $(TOP)/placed.def flow/agg_combiner/picture.tcl
 
 # floorplan and scan targets of the placed top
 agg_combiner-check: $(TOP)/placed.def scripts/check_floorplan.tcl
-	CHECK_LEVEL=agg_combiner CHECK_DEF=$< CHECK_CONFIG=flow/agg_combiner/config.mk \
+	CHECK_LEVEL=agg_combiner CHECK_DEF=$< CHECK_CONFIG='flow/agg_combiner/config.mk $(TOP_RESULTS)/outline.mk' \
 	  CHECK_LEFS=$(TOP_PARTITION_LEF) \
 	  openroad -exit scripts/check_floorplan.tcl > $(TOP)/check_floorplan.txt 2>&1; \
 	  status=$$?; cat $(TOP)/check_floorplan.txt; exit $$status
@@ -72,3 +110,40 @@ agg_combiner-check: $(TOP)/placed.def scripts/check_floorplan.tcl
 # constraints and taps of the placed top
 agg_combiner-early: $(TOP)/placed.def
 	signoff run signoff/agg_combiner.toml --early $< --out $(TOP)/early
+
+# legal placement, supplies and constraints of the placed top
+agg_combiner-placed-check: $(TOP)/placed.def
+	PLACED_DEF=$< PLACED_SDC=constraints/agg_combiner/func.sdc PLACED_LEFS='$(KIT_LEFS) $(TOP_PARTITION_LEF)' \
+	  PLACED_LIBS='$(call PARTITION_LIBS,SS) $(TOP_PARTITION_VIEWS)/agg_partition_slow.lib' \
+	  openroad -exit scripts/check_placed.tcl > $(TOP)/placed_check.txt 2>&1; \
+	  status=$$?; tail -5 $(TOP)/placed_check.txt; exit $$status
+
+# timing of the placed top in each mode, one corner a session
+TOP_TIMING := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(TOP)/timing/$(mode)_$(corner).txt))
+top_libs = $(call PARTITION_LIBS,$(if $(filter slow,$(1)),SS,FF)) $(TOP_PARTITION_VIEWS)/agg_partition_$(1).lib
+
+agg_combiner-timing: $(TOP_TIMING)
+
+$(TOP)/timing/%.txt: $(TOP_RESULTS)/3_place.odb flow/agg_combiner/report.tcl $(TOP_SDC)
+	mkdir -p $(TOP)/timing
+	REPORT_DB=$< REPORT_SDC=constraints/agg_combiner/$(word 1,$(subst _, ,$*)).sdc \
+	  REPORT_LIBS="$(call top_libs,$(word 2,$(subst _, ,$*)))" \
+	  $(call pnr_script,flow/agg_combiner/report.tcl) > $@ 2>&1 || (tail -20 $@; exit 1)
+
+# timing of the routed top on its extracted wires
+TOP_FINAL_TIMING := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(TOP)/final_timing/$(mode)_$(corner).txt))
+
+agg_combiner-final-timing: $(TOP_FINAL_TIMING)
+
+$(TOP)/final_timing/%.txt: $(TOP_RESULTS)/6_final.def flow/agg_combiner/report.tcl $(TOP_SDC)
+	mkdir -p $(TOP)/final_timing
+	REPORT_DB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  REPORT_SDC=constraints/agg_combiner/$(word 1,$(subst _, ,$*)).sdc \
+	  REPORT_LIBS="$(call top_libs,$(word 2,$(subst _, ,$*)))" \
+	  $(call pnr_script,flow/agg_combiner/report.tcl) > $@ 2>&1 || (tail -20 $@; exit 1)
+
+# trial global route of the placed top
+$(TOP)/congestion.txt: $(TOP_RESULTS)/3_place.odb flow/agg_combiner/congestion.tcl
+	CONGESTION_DB=$< CONGESTION_REPORT=$(TOP)/congestion.rpt \
+	  $(call pnr_script,flow/agg_combiner/congestion.tcl) > $@ 2>&1 || (tail -20 $@; exit 1)
+	grep -A8 'Final congestion report' $@

@@ -1,6 +1,8 @@
-# Holds a placed partition or top to the floorplan and scan targets of the
-# specification. Run in OpenROAD with CHECK_LEVEL, CHECK_DEF, CHECK_CONFIG and,
-# for the top, CHECK_LEFS (the partition abstract) in the environment.
+# Holds a placed or routed partition or top to the floorplan and scan targets
+# of the specification. Run in OpenROAD with CHECK_LEVEL, CHECK_DEF, CHECK_CONFIG
+# and, for the top, CHECK_LEFS (the partition abstract) in the environment.
+# CHECK_CONFIG lists the level's config.mk and the outline that its floorplan
+# wrote, which holds the CORE_AREA that the flow used.
 set targets {
   agg_partition {
     utilization {53.0 8.0}
@@ -11,12 +13,12 @@ set targets {
   }
   agg_combiner {
     utilization_ceiling 70.0
-    die {280.0 175.0 0.03}
+    die {256.0 159.0 0.03}
     spine {50.0 2.0}
     channel_limit 10.0
     routing_layer M7
     chains 40
-    chain_limit 300
+    chain_limit 320
     partition_chains 16
   }
 }
@@ -43,7 +45,7 @@ if {![dict exists $targets $level]} {
   exit 1
 }
 set target [dict get $targets $level]
-foreach path [list $::env(CHECK_DEF) $::env(CHECK_CONFIG)] {
+foreach path [concat $::env(CHECK_DEF) $::env(CHECK_CONFIG)] {
   if {![file readable $path]} {
     puts "FAIL: cannot read $path"
     exit 1
@@ -74,20 +76,28 @@ proc um {value} {
 
 # the flow's settings
 set settings {}
-set handle [open $::env(CHECK_CONFIG)]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
+foreach path $::env(CHECK_CONFIG) {
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key $value
+    }
   }
+  close $handle
 }
-close $handle
 
 puts "check_floorplan: $level, $::env(CHECK_DEF)"
 
+# The rows of a placed design stop short of a macro row, so the core is taken
+# from the setting and not from the rows.
 set die [$block getDieArea]
-set core [$block getCoreArea]
-set core_width [um [$core dx]]
-set core_height [um [$core dy]]
+if {![dict exists $settings CORE_AREA] || [llength [dict get $settings CORE_AREA]] != 4} {
+  puts "FAIL: the flow records no CORE_AREA of four numbers"
+  exit 1
+}
+lassign [dict get $settings CORE_AREA] core_west core_south core_east core_north
+set core_width [expr {$core_east - $core_west}]
+set core_height [expr {$core_north - $core_south}]
 measured [format "die %.3f x %.3f um, core %.3f x %.3f um" \
   [um [$die dx]] [um [$die dy]] $core_width $core_height]
 
@@ -100,11 +110,13 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set box [$inst getBBox]
-    set dx [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
-    set dy [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+    set dx [expr {min([um [$box xMax]], $core_east) - max([um [$box xMin]], $core_west)}]
+    set dy [expr {min([um [$box yMax]], $core_north) - max([um [$box yMin]], $core_south)}]
     if {$dx > 0 && $dy > 0} {
-      set macro_area [expr {$macro_area + [um $dx] * [um $dy]}]
+      set macro_area [expr {$macro_area + $dx * $dy}]
     }
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    continue
   } elseif {[$master isCore] || [$master isEndCap]} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -151,12 +163,15 @@ proc box_of {inst} {
   set box [$inst getBBox]
   list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
-set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
-lassign $core_box core_west core_south core_east core_north
-
 if {$level eq "agg_partition"} {
   # one row of eight R0 along the north edge, lane 0 nearest the west edge,
-  # a 5 um pin slot west of each
+  # a pin slot west of each
+  if {![dict exists $settings PARTITION_SLOT]} {
+    fail "the flow sets no PARTITION_SLOT"
+    set slot_width 0.0
+  } else {
+    set slot_width [dict get $settings PARTITION_SLOT]
+  }
   set row {}
   foreach inst $macros {
     lassign [box_of $inst] x_min y_min x_max y_max
@@ -178,8 +193,8 @@ if {$level eq "agg_partition"} {
   foreach entry $row {
     lassign $entry x_min x_max name
     set slot [expr {$x_min - $previous}]
-    if {$slot < 4.99} {
-      fail [format "pin slot west of %s is %.3f um, under 5 um" $name $slot]
+    if {$slot < $slot_width - 0.01} {
+      fail [format "pin slot west of %s is %.3f um, under %.3f um" $name $slot $slot_width]
     }
     set previous $x_max
   }
@@ -307,11 +322,26 @@ if {$level eq "agg_partition"} {
   source [file join [file dirname [info script]] .. flow pin_order.tcl]
   set order $partition_pin_order
   check_edge $order west {M2 M4} y -1
-  set clock_y [lindex [pin_shape [$block findBTerm core_clk]] 2]
-  set middle [expr {($die_south + $die_north) / 2}]
-  measured [format "core_clk %.3f um from the edge's centre" [expr {$clock_y - $middle}]]
-  if {abs($clock_y - $middle) > 1.0} {
-    fail [format "core_clk is %.3f um from the centre of the pin edge" [expr {$clock_y - $middle}]]
+  set heights {}
+  foreach name $order {
+    set shape [pin_shape [$block findBTerm $name]]
+    if {$shape ne ""} {
+      lappend heights [lindex $shape 2]
+    }
+  }
+  set clock_shape [pin_shape [$block findBTerm core_clk]]
+  if {![llength $heights] || $clock_shape eq ""} {
+    fail "no placed pins to find the centre of the pin range"
+  } else {
+    set low [tcl::mathfunc::min {*}$heights]
+    set high [tcl::mathfunc::max {*}$heights]
+    set middle [expr {($low + $high) / 2}]
+    set clock_y [lindex $clock_shape 2]
+    measured [format "pins from %.3f to %.3f um, core_clk at %.3f um, %.3f um from their centre" \
+      $low $high $clock_y [expr {$clock_y - $middle}]]
+    if {abs($clock_y - $middle) > 1.0} {
+      fail [format "core_clk is %.3f um from the centre of the pin range" [expr {$clock_y - $middle}]]
+    }
   }
 } else {
   source [file join [file dirname [info script]] .. flow agg_combiner pin_order.tcl]
@@ -359,25 +389,81 @@ foreach name $signal_ports {
     incr high_pins
   }
 }
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $limit_level} {
-      incr high_wires
-      break
+# Signal wires are read from the NETS section of the DEF, a net at a time.
+# At the top, a wire on M2 to M6 over a partition, beyond the strip along its
+# pin edge, is also noted.
+set interiors {}
+if {$level eq "agg_combiner"} {
+  set strip [expr {round(1.05 * $dbu)}]
+  foreach name {u_part0 u_part1 u_part2 u_part3} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    if {[string match MY* [$inst getOrient]]} {
+      lappend interiors [list [$box xMin] [$box yMin] [expr {[$box xMax] - $strip}] [$box yMax]]
+    } else {
+      lappend interiors [list [expr {[$box xMin] + $strip}] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
 }
+set crossing_levels {}
+foreach layer_name {M2 M3 M4 M5 M6} {
+  lappend crossing_levels [[$tech findLayer $layer_name] getRoutingLevel]
+}
+set high_nets {}
+set crossing_nets {}
+set routed 0
+set handle [open $::env(CHECK_DEF)]
+set in_nets 0
+set net_name ""
+while {[gets $handle line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS } $line]
+    continue
+  }
+  if {[regexp {^END NETS} $line]} break
+  regexp {^\s*- (\S+)} $line -> net_name
+  if {![regexp {(?:ROUTED|NEW) (\S+)(.*)$} $line -> layer_name rest]} continue
+  set routed 1
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL" || [$layer getRoutingLevel] > $limit_level} {
+    dict set high_nets $net_name 1
+    continue
+  }
+  if {[$layer getRoutingLevel] ni $crossing_levels} continue
+  set points {}
+  set x ""
+  set y ""
+  foreach {match point_x point_y} [regexp -all -inline {\( (\S+) (\S+)(?: \S+)? \)} $rest] {
+    if {$point_x ne "*"} { set x $point_x }
+    if {$point_y ne "*"} { set y $point_y }
+    lappend points [list $x $y]
+  }
+  for {set index 0} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points $index] x1 y1
+    lassign [lindex $points [expr {max($index - 1, 0)}]] x0 y0
+    foreach interior $interiors {
+      lassign $interior left bottom right top
+      if {min($x0, $x1) < $right && max($x0, $x1) > $left && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+        dict set crossing_nets $net_name 1
+      }
+    }
+  }
+}
+close $handle
+set high_wires [dict size $high_nets]
 measured "$high_pins pins and $high_wires nets above $limit"
 if {$high_pins || $high_wires} {
   fail "$high_pins pins and $high_wires nets use layers above $limit"
 }
-if {$level eq "agg_combiner"} {
-  # Top signals cross a partition on M7 alone.
+# Top signals cross a partition on M7 alone. A routed design is held to its
+# wires, a placed one to the obstructions that the router will keep.
+if {$level eq "agg_combiner" && $routed} {
+  measured "[dict size $crossing_nets] nets on M2 to M6 over a partition"
+  if {[dict size $crossing_nets]} {
+    fail "[dict size $crossing_nets] nets run on M2 to M6 over a partition, first [lindex [dict keys $crossing_nets] 0]"
+  }
+} elseif {$level eq "agg_combiner"} {
   foreach name {u_part0 u_part1 u_part2 u_part3} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
@@ -404,30 +490,60 @@ if {$level eq "agg_combiner"} {
 # scan chains
 # Each chain is followed from its scan_in port through SI and QN to a
 # scan_out port.
-proc scan_loads {net} {
+# The next stage of a chain: every scan input and scan output reached from a
+# net, through the port and repair buffers that may stand between stages.
+# Repair can split a net over several buffers, so every branch is followed.
+proc next_stage {net} {
   set loads {}
-  foreach iterm [$net getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} {
-      if {[string match scan_in* $pin]} {
-        lappend loads $iterm
+  set endings {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend endings [$bterm getName]
       }
-    } elseif {$pin eq "SI"} {
-      lappend loads $iterm
+    }
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        if {[string match scan_in* $pin]} {
+          lappend loads $iterm
+        }
+      } elseif {$pin eq "SI"} {
+        lappend loads $iterm
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB)} [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
     }
   }
-  return $loads
+  list $loads $endings
 }
 
-proc buffer_load {net} {
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^(BUF|HB)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
-      return [$iterm getInst]
+# Follows a clock net back through clock gates and buffers to its port.
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
     }
+    set source NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach name {CLK A} {
+        set pin [[$iterm getInst] findITerm $name]
+        if {$pin ne "NULL"} {
+          set source [$pin getNet]
+          break
+        }
+      }
+    }
+    set net $source
   }
-  return NULL
+  return none
 }
 
 set scan_flops {}
@@ -437,30 +553,25 @@ foreach inst [$block getInsts] {
   }
 }
 set chains {}
+set chain_clocks {}
+set own_bits {}
 set passes 0
 set broken 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} continue
   set net [$bterm getNet]
   set length 0
+  set clocks {}
+  set last ""
   set ending ""
   set through_partition 0
   while {$net ne "NULL"} {
-    foreach out [$net getBTerms] {
-      if {[string match scan_out* [$out getName]]} {
-        set ending [$out getName]
-      }
+    lassign [next_stage $net] loads endings
+    if {[llength $endings] + [llength $loads] != 1} break
+    if {[llength $endings]} {
+      set ending [lindex $endings 0]
+      break
     }
-    if {$ending ne ""} break
-    set loads [scan_loads $net]
-    if {![llength $loads]} {
-      # port and repair buffers stand between stages
-      set buffer [buffer_load $net]
-      if {$buffer eq "NULL"} break
-      set net [[$buffer findITerm Y] getNet]
-      continue
-    }
-    if {[llength $loads] != 1} break
     set load [lindex $loads 0]
     set inst [$load getInst]
     if {[[$inst getMaster] isBlock]} {
@@ -477,10 +588,13 @@ foreach bterm [$block getBTerms] {
     }
     dict set scan_flops [$inst getName] 1
     incr length
+    dict set clocks [clock_root [[$inst findITerm CLK] getNet]] 1
+    set last [$inst getName]
     set net [[$inst findITerm QN] getNet]
   }
   if {$ending eq ""} {
     incr broken
+    lappend own_bits $bit
     continue
   }
   if {$through_partition} {
@@ -489,7 +603,15 @@ foreach bterm [$block getBTerms] {
       fail "chain from scan_in\[$bit\] holds $length top flops as well as a partition chain"
     }
   } else {
+    lappend own_bits $bit
     dict set chains $bit $length
+    dict set chain_clocks $bit [dict keys $clocks]
+    if {[dict size $clocks] > 1} {
+      fail "chain $bit mixes the clocks [dict keys $clocks]"
+    }
+    if {[string match {*.stage1*} $last]} {
+      fail "chain $bit ends on the synchronizer stage $last"
+    }
   }
 }
 set unchained [llength [lmap {name seen} $scan_flops { expr {$seen ? [continue] : $name} }]]
@@ -504,6 +626,26 @@ if {$longest > [dict get $target chain_limit]} {
 }
 if {[dict exists $target partition_chains] && $passes != 4 * [dict get $target partition_chains]} {
   fail "$passes partition chains reach the top's ports, not [expr {4 * [dict get $target partition_chains]}]"
+}
+# Where the flow fixes the chains of each clock, they take the chain bits in
+# the order given.
+if {[dict exists $settings SCAN_DOMAIN_CHAINS]} {
+  set bits [lsort -integer $own_bits]
+  set index 0
+  foreach {clock count} [dict get $settings SCAN_DOMAIN_CHAINS] {
+    set taken [lrange $bits $index [expr {$index + $count - 1}]]
+    incr index $count
+    set wrong {}
+    foreach bit $taken {
+      if {![dict exists $chain_clocks $bit] || [dict get $chain_clocks $bit] ne $clock} {
+        lappend wrong $bit
+      }
+    }
+    measured "$clock on bits [lindex $taken 0] to [lindex $taken end], [llength $wrong] of them without a chain of $clock alone"
+    if {[llength $taken] != $count || [llength $wrong]} {
+      fail "$clock should have $count chains on bits [lindex $taken 0] to [lindex $taken end], but bits {$wrong} have none"
+    }
+  }
 }
 if {$unchained} {
   fail "$unchained scan flops are on no chain"

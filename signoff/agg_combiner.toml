@@ -39,7 +39,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "agg_partition"
 lef = "build/agg_partition/views/agg_partition.lef"
 gds = "build/agg_partition/final/agg_partition.gds"
-lib = { slow = "build/agg_partition/views/agg_partition_slow.lib", fast = "build/agg_partition/views/agg_partition_fast.lib" }
+lib = { slow = "build/agg_partition/views/agg_partition_slow.lib", typical = "build/agg_partition/views/agg_partition_typical.lib", fast = "build/agg_partition/views/agg_partition_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -73,9 +73,26 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # test ports
 # Scan ports carry data only in shift mode. Here they are timed from the
-# mean clock arrival with no outside delay, which keeps their hold checks and
-# lets the flow repair the shift paths while scan_en is left free.
-set static_ports [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_outside 0 $static_ports
-set_input_delay {*}$core_outside 0 [get_ports scan_in[*]]
-set_output_delay {*}$core_outside 0 [get_ports scan_out[*]]
+# mean clock arrival with a nominal 100 ps outside, which keeps their hold
+# checks and lets the flow repair the shift paths while scan_en is left free.
+# The sign-off check takes a zero maximum as no budget at all.
+# The fabric flops form the scan chain on bit 39, so its ports are timed on
+# fab_clk and every other scan bit on core_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 104} {incr bit} {
+  if {$bit != 39} {
+    lappend core_scan_in "scan_in\[$bit\]"
+    lappend core_scan_out "scan_out\[$bit\]"
+  }
+}
+set test_inputs [get_ports [concat {test_mode scan_en} $core_scan_in]]
+set_input_delay {*}$core_outside -max 100 $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
+set test_outputs [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max 100 $test_outputs
+set_output_delay {*}$core_outside -min 0 $test_outputs
+set_input_delay {*}$fab_outside -max 100 [get_ports {scan_in[39]}]
+set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$fab_outside -max 100 [get_ports {scan_out[39]}]
+set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[39]}]

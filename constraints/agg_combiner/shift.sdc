@@ -31,20 +31,37 @@ set fab_outside [at_mean_arrival fab_clk]
 
 # core ports
 # The tester takes 4000 ps of the 10000 ps cycle outside, on every port.
-set core_inputs [get_ports {ing_valid ing_sender[*] ing_data[*] egr_ready scan_in[*] core_rst_n}]
+# The fabric flops form the scan chain on bit 39, so its ports are timed on
+# fab_clk and every other scan bit on core_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 104} {incr bit} {
+  if {$bit != 39} {
+    lappend core_scan_in "scan_in\[$bit\]"
+    lappend core_scan_out "scan_out\[$bit\]"
+  }
+}
+set core_inputs [get_ports [concat {ing_valid ing_sender[*] ing_data[*] egr_ready core_rst_n} $core_scan_in]]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set core_outputs [get_ports {crd_valid crd_sender[*] crd_count[*] egr_valid egr_data[*] scan_out[*]}]
+set core_outputs [get_ports [concat {crd_valid crd_sender[*] crd_count[*] egr_valid egr_data[*]} $core_scan_out]]
 set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # fabric ports
-set fab_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready fab_rst_n}]
+set fab_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready fab_rst_n scan_in[39]}]
 set_input_delay {*}$fab_outside -max 4000 $fab_inputs
 set_input_delay {*}$fab_outside -min 0 $fab_inputs
-set fab_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set fab_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[39]}]
 set_output_delay {*}$fab_outside -max 4000 $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs
+
+# reset synchronizers
+# The tester drives each reset straight through the synchronizer's bypass, so
+# the synchronizer's own flops are unused in test and their removal against
+# the pin is not checked.
+set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}] \
+  -to [get_cells {u_core_reset_sync.stage* u_fab_reset_sync.stage*}]
 
 # clock crossings
 # The clocks stay asynchronous in test. Bound each direction to one cycle

@@ -3,7 +3,9 @@
 # edges sit on a 2.16 um grid, the common multiple of the row height (0.27 um)
 # and the M4 pitch (0.048 um), so that every copy has its pins on the top's
 # tracks. Their west edges sit on a 0.432 um grid of whole sites.
-set spine 50.0
+# The spine is asked a little wider than the plan's 50 um, because at 50 um
+# its vertical layers overflowed where the partitions' pin groups end.
+set spine 51.8
 set least_channel 8.0
 set margin 2.16
 set row_grid 2.16
@@ -44,3 +46,10 @@ set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
 utl::report [format "outline: partition %.3f x %.3f um, spine %.3f um, channel %.3f um" \
   $width $height $spine $channel]
 utl::report "outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
+
+# The floorplan check reads the outline from here, because the rows of the
+# placed design do not span the core.
+set record [open [file join $::env(RESULTS_DIR) outline.mk] w]
+puts $record "export DIE_AREA = $::env(DIE_AREA)"
+puts $record "export CORE_AREA = $::env(CORE_AREA)"
+close $record

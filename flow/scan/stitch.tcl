@@ -106,41 +106,68 @@ foreach inst [$block getInsts] {
 }
 
 # Each domain gets the chains that its flops need, and the ports left over go
-# to the domains whose chains are longest.
+# to the domains whose chains are longest. A level may fix the count of every
+# domain instead (SCAN_DOMAIN_CHAINS, clock port and count by turns), and its
+# domains then take the free bits in the order given.
 set chains {}
-set needed 0
-dict for {root flops} $domains {
-  set count [expr {int(ceil(double([llength $flops]) / $chain_limit))}]
-  dict set chains $root $count
-  incr needed $count
-}
-if {$needed > [llength $free]} {
-  utl::error FLW 912 "$needed chains of at most $chain_limit flops needed, [llength $free] scan ports free"
-}
-for {set spare [expr {[llength $free] - $needed}]} {$spare > 0} {incr spare -1} {
-  set longest ""
-  dict for {root count} $chains {
-    set length [expr {double([llength [dict get $domains $root]]) / $count}]
-    if {$longest eq "" || $length > $most} {
-      set longest $root
-      set most $length
+if {[info exists ::env(SCAN_DOMAIN_CHAINS)] && $::env(SCAN_DOMAIN_CHAINS) ne ""} {
+  set needed 0
+  foreach {root count} $::env(SCAN_DOMAIN_CHAINS) {
+    if {![dict exists $domains $root]} {
+      utl::error FLW 915 "no scan flops on the clock $root"
+    }
+    set flops [llength [dict get $domains $root]]
+    if {$flops > $count * $chain_limit} {
+      utl::error FLW 916 "$flops flops on $root do not fit $count chains of at most $chain_limit"
+    }
+    dict set chains $root $count
+    incr needed $count
+  }
+  dict for {root flops} $domains {
+    if {![dict exists $chains $root]} {
+      utl::error FLW 917 "[llength $flops] scan flops on $root, which has no chains"
     }
   }
-  dict incr chains $longest
+  if {$needed > [llength $free]} {
+    utl::error FLW 912 "$needed chains needed, [llength $free] scan ports free"
+  }
+  set order [dict keys $chains]
+} else {
+  set needed 0
+  dict for {root flops} $domains {
+    set count [expr {int(ceil(double([llength $flops]) / $chain_limit))}]
+    dict set chains $root $count
+    incr needed $count
+  }
+  if {$needed > [llength $free]} {
+    utl::error FLW 912 "$needed chains of at most $chain_limit flops needed, [llength $free] scan ports free"
+  }
+  for {set spare [expr {[llength $free] - $needed}]} {$spare > 0} {incr spare -1} {
+    set longest ""
+    dict for {root count} $chains {
+      set length [expr {double([llength [dict get $domains $root]]) / $count}]
+      if {$longest eq "" || $length > $most} {
+        set longest $root
+        set most $length
+      }
+    }
+    dict incr chains $longest
+  }
+
+  # the largest domain takes the lowest bits
+  set sizes {}
+  dict for {root flops} $domains {
+    lappend sizes [list $root [llength $flops]]
+  }
+  set order [lmap entry [lsort -integer -decreasing -index 1 $sizes] { lindex $entry 0 }]
 }
 
 # Each chain is also written out as a line: its bit, its length and its flops
 # from scan_in to scan_out.
 set report [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
 
-# The largest domain takes the lowest bits.
-set order {}
-dict for {root flops} $domains {
-  lappend order [list $root [llength $flops]]
-}
 set next 0
-foreach entry [lsort -integer -decreasing -index 1 $order] {
-  set root [lindex $entry 0]
+foreach root $order {
   set count [dict get $chains $root]
   set bits [lrange $free $next [expr {$next + $count - 1}]]
   incr next $count
