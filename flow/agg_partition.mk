@@ -1,9 +1,10 @@
-PARTITION := build/agg_partition
+PARTITION ?= build/agg_partition
 PARTITION_RESULTS := $(PARTITION)/results/asap7/agg_partition/base
 PARTITION_RTL := rtl/agg_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
 PARTITION_SDC := $(wildcard constraints/agg_partition/*.sdc)
 PARTITION_HOOKS := flow/agg_partition/config.mk flow/pin_order.tcl flow/scan/swap.tcl flow/scan/stitch.tcl \
-  $(foreach hook,outline pins macros taps pdn,flow/agg_partition/$(hook).tcl)
+  $(foreach hook,outline pins macros ties taps pdn,flow/agg_partition/$(hook).tcl)
+PARTITION_TREE_HOOKS := $(foreach hook,tree_prepare tree_finish,flow/agg_partition/$(hook).tcl)
 PARTITION_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
@@ -19,7 +20,8 @@ partition_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.v \
   -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.sdc
 
-.PHONY: agg_partition-synth agg_partition-floorplan agg_partition-place agg_partition-abstract
+.PHONY: agg_partition-synth agg_partition-floorplan agg_partition-place agg_partition-abstract \
+  agg_partition-cts agg_partition-route agg_partition-final agg_partition-views
 
 # synthesis
 agg_partition-synth: $(PARTITION)/synth/agg_partition.v
@@ -53,18 +55,65 @@ $(PARTITION)/placed.def: $(PARTITION_RESULTS)/3_place.odb flow/agg_partition/exp
 	  $(call pnr_script,flow/agg_partition/export.tcl) > $(PARTITION)/export.log 2>&1 \
 	  || (tail -20 $(PARTITION)/export.log; exit 1)
 
-# abstract and timing views of the placed partition for the top
+# clock tree, with timing repaired against the built tree
+agg_partition-cts: $(PARTITION_RESULTS)/4_cts.odb
+
+$(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_RESULTS)/3_place.odb $(PARTITION_TREE_HOOKS) $(PARTITION_SDC)
+	$(partition_flow) do-cts
+
+# global and detailed route, antenna repair and fill
+agg_partition-route: $(PARTITION_RESULTS)/5_route.odb
+
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/4_cts.odb flow/agg_partition/route.tcl flow/agg_partition/route_repair.tcl
+	$(partition_flow) do-route
+
+# final DEF, netlist and GDS for sign-off and the top
+PARTITION_FINAL := $(foreach kind,def gds v,$(PARTITION)/final/agg_partition.$(kind))
+
+agg_partition-final: $(PARTITION_FINAL)
+
+$(PARTITION_RESULTS)/6_final.def: $(PARTITION_RESULTS)/5_route.odb
+	$(partition_flow) do-finish
+
+$(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.def
+	$(partition_flow) do-gds
+
+$(PARTITION_RESULTS)/6_final.v: $(PARTITION_RESULTS)/6_final.def
+
+$(PARTITION)/final/agg_partition.%: $(PARTITION_RESULTS)/6_final.%
+	mkdir -p $(PARTITION)/final
+	cp $< $@
+
+# abstract and timing views for the top
 # Each corner is written in a session of its own, from constraints without
 # drivers, so that neither the other corner nor a driving cell leaks into it.
-agg_partition-abstract: $(PARTITION)/views/agg_partition_slow.lib $(PARTITION)/views/agg_partition_fast.lib
+# The routed views take the extracted parasitics and the built tree. The placed
+# ones let the top start before the partition is routed.
+PARTITION_VIEWS := $(PARTITION)/views/agg_partition.lef \
+  $(foreach corner,slow fast,$(PARTITION)/views/agg_partition_$(corner).lib)
 
-$(PARTITION)/views/agg_partition_%.lib: $(PARTITION_RESULTS)/3_place.odb flow/agg_partition/views.tcl $(PARTITION_SDC)
+agg_partition-views: $(PARTITION_VIEWS)
+
+$(PARTITION)/views/agg_partition_%.lib: $(PARTITION_RESULTS)/6_final.def \
+  flow/agg_partition/views.tcl $(PARTITION_SDC)
 	mkdir -p $(PARTITION)/views
-	VIEW_CORNER=$* VIEW_DB=$< VIEW_OUT=$(PARTITION)/views \
-	  VIEW_LIBS="$(call PARTITION_LIBS,$(if $(filter slow,$*),SS,FF))" \
+	VIEW_CORNER=$* VIEW_DB=$(PARTITION_RESULTS)/6_final.odb VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	  VIEW_OUT=$(PARTITION)/views VIEW_LIBS="$(call PARTITION_LIBS,$(if $(filter slow,$*),SS,FF))" \
 	  VIEW_SDC=constraints/agg_partition/view.sdc \
 	  $(call pnr_script,flow/agg_partition/views.tcl) > $(PARTITION)/views/$*.log 2>&1 \
 	  || (tail -20 $(PARTITION)/views/$*.log; exit 1)
+
+$(PARTITION)/views/agg_partition.lef: $(PARTITION)/views/agg_partition_slow.lib
+
+agg_partition-abstract: $(PARTITION)/views/placed/agg_partition_slow.lib $(PARTITION)/views/placed/agg_partition_fast.lib
+
+$(PARTITION)/views/placed/agg_partition_%.lib: $(PARTITION_RESULTS)/3_place.odb flow/agg_partition/views.tcl $(PARTITION_SDC)
+	mkdir -p $(PARTITION)/views/placed
+	VIEW_CORNER=$* VIEW_DB=$< VIEW_OUT=$(PARTITION)/views/placed \
+	  VIEW_LIBS="$(call PARTITION_LIBS,$(if $(filter slow,$*),SS,FF))" \
+	  VIEW_SDC=constraints/agg_partition/view.sdc \
+	  $(call pnr_script,flow/agg_partition/views.tcl) > $(PARTITION)/views/placed/$*.log 2>&1 \
+	  || (tail -20 $(PARTITION)/views/placed/$*.log; exit 1)
 
 # timing of the placed partition in each mode, one corner a session
 PARTITION_TIMING := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(PARTITION)/timing/$(mode)_$(corner).txt))
@@ -88,6 +137,17 @@ $(PARTITION)/congestion.txt: $(PARTITION_RESULTS)/3_place.odb flow/agg_partition
 $(PARTITION)/placed.png: $(PARTITION)/placed.def flow/agg_partition/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/agg_partition/picture.tcl > $(PARTITION)/picture.log 2>&1 \
+	  || (tail -20 $(PARTITION)/picture.log; exit 1)
+
+# pictures of the routed partition and of its global route
+$(PARTITION)/routed.png: $(PARTITION)/final/agg_partition.def flow/agg_partition/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/agg_partition/picture.tcl > $(PARTITION)/picture.log 2>&1 \
+	  || (tail -20 $(PARTITION)/picture.log; exit 1)
+
+$(PARTITION)/congestion.png: $(PARTITION)/final/agg_partition.def flow/agg_partition/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_MARKERS=$(PARTITION)/reports/asap7/agg_partition/base/congestion.rpt \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/agg_partition/picture.tcl > $(PARTITION)/picture.log 2>&1 \
 	  || (tail -20 $(PARTITION)/picture.log; exit 1)
 
 # equivalence of the placed netlist with the RTL

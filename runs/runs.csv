@@ -4,3 +4,18 @@ agg_partition_place_1,agg_partition,place,14.3,0.0,2.9,3631 (trial global route)
 agg_partition_place_2,agg_partition,place,17.9,0.0,2.4,731 (trial global route),not run,2798,runs/agg_partition_place_2.rst
 agg_partition_place_3,agg_partition,place,38.0,0.0,0.5,135 (trial global route),not run,2797,runs/agg_partition_place_3.rst
 agg_partition_place_4,agg_partition,place,14.4,0.0,3.1,587 (trial global route),not run,2804,runs/agg_partition_place_4.rst
+agg_combiner_place_2,agg_combiner,place,-47.2,-79.0,2.5,340 (trial global route),not run,6364,runs/agg_combiner_place_2.rst
+agg_combiner_place_3,agg_combiner,place,-66.3,-182.6,not run,4051 (trial global route),not run,6418,runs/agg_combiner_place_3.rst
+agg_combiner_place_4,agg_combiner,place,14.4,0.0,2.4,886 (trial global route),not run,6383,runs/agg_combiner_place_4.rst
+agg_combiner_place_5,agg_combiner,place,46.4,0.0,2.4,20 (trial global route),not run,6182,runs/agg_combiner_place_5.rst
+agg_combiner_place_6,agg_combiner,place,51.0,0.0,2.3,4 (trial global route),not run,6180,runs/agg_combiner_place_6.rst
+agg_combiner_cts_1,agg_combiner,cts,30.6,0.0,8.3,not run,not run,6293,runs/agg_combiner_cts_1.rst
+agg_combiner_cts_2,agg_combiner,cts,54.6,0.0,5.0,not run,not run,6321,runs/agg_combiner_cts_2.rst
+agg_combiner_grt_1,agg_combiner,global route,52.1,0.0,4.9,235 (global route),not run,7369,runs/agg_combiner_grt_1.rst
+agg_combiner_grt_2,agg_combiner,global route,32.9,0.0,6.9,0 (global route),not run,6562,runs/agg_combiner_grt_2.rst
+agg_combiner_route_1,agg_combiner,route,32.1,0.0,5.8,0 (global route),0 (detailed route),6561,runs/agg_combiner_route_1.rst
+agg_partition_route_1,agg_partition,global route,8.7,0.0,not run,2756 (global route),not run,3181,runs/agg_partition_route_1.rst
+agg_partition_route_2,agg_partition,global route,12.4,0.0,not run,900 (global route),928 (detailed route),2993,runs/agg_partition_route_2.rst
+agg_partition_route_3,agg_partition,global route,18.4,0.0,not run,1873 (global route),not run,2997,runs/agg_partition_route_3.rst
+agg_partition_route_4,agg_partition,route,-12.2,-44.4,not run,0 (global route),0 (detailed route),2919,runs/agg_partition_route_4.rst
+agg_partition_signoff_1,agg_partition,sign-off,33.3,0.0,3.3,0 (global route),0 (drc),2919,runs/agg_partition_signoff_1.rst

@@ -15,6 +15,20 @@ load_ff = 4
 input_ns = [0.02, 0.3]
 output_ns = [0.0, 0.3]
 
+# The upper status half is reserved for the duplicate change and reads zero
+# until then (Willowherb-AGG specification, Output, credits and end of merge).
+[[allow]]
+what = "constant_output"
+names = ["stat_word[16]", "stat_word[17]", "stat_word[18]", "stat_word[19]", "stat_word[20]", "stat_word[21]", "stat_word[22]", "stat_word[23]", "stat_word[24]", "stat_word[25]", "stat_word[26]", "stat_word[27]", "stat_word[28]", "stat_word[29]", "stat_word[30]", "stat_word[31]"]
+reason = "stat_word[31:16] is reserved for the duplicate change and reads zero"
+
+# The partition has no reset synchronizer for test mode to bypass. The port
+# keeps the partition's ports the same as the top's scan plan.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset synchronizer in the partition, so test_mode has nothing to bypass"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]

@@ -25,11 +25,13 @@ export PARTITION_ASPECT = 1.4
 export PARTITION_SLOT ?= 4.2
 export PARTITION_MACRO_ORIENT ?= R0
 export PARTITION_MACRO_GAP ?= 0
+export PARTITION_MOUTH_DEPTH ?= 4.0
 export PRE_FLOORPLAN_TCL = $(PARTITION_FLOW_DIR)outline.tcl
 export FOOTPRINT_TCL = $(PARTITION_FLOW_DIR)pins.tcl
 export POST_FLOORPLAN_TCL = $(PARTITION_SCAN_DIR)/swap.tcl
 export MACRO_PLACEMENT_TCL = $(PARTITION_FLOW_DIR)macros.tcl
 export MACRO_PLACE_HALO = 0 0
+export POST_MACRO_PLACE_TCL = $(PARTITION_FLOW_DIR)ties.tcl
 export TAPCELL_TCL = $(PARTITION_FLOW_DIR)taps.tcl
 export PDN_TCL = $(PARTITION_FLOW_DIR)pdn.tcl
 
@@ -42,3 +44,30 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_SCAN_DIR)/stitch.tcl
 export SCAN_CHAIN_LIMIT = 320
+
+# clock tree
+# Timing is repaired after the tree in the post-tree hook, once the port
+# budgets have been set again against the built tree.
+export PRE_CTS_TCL = $(PARTITION_FLOW_DIR)tree_prepare.tcl
+export POST_CTS_TCL = $(PARTITION_FLOW_DIR)tree_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_FLOW_SDC = $(SDC_FILE)
+export PARTITION_MACRO_BRANCH_CELL = BUFx16f_ASAP7_75t_R
+export PARTITION_MACRO_CLOCK_CELL = BUFx8_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 8
+# Setup reads about 20 ps worse on global routes than on the placement, and
+# cells that the repair adds after global routing crowd the pin edge, so the
+# repair after the tree aims that much higher.
+export PARTITION_TREE_SETUP_MARGIN = 25
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW_DIR)route.tcl
+# Timing repair on the global routes added some 500 hold buffers for a few ps
+# of hold and overflowed the routes again at the pin edge. The repair after the
+# tree aims high enough instead, and the post-route hook mends slews alone.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW_DIR)route_repair.tcl
+
+# GDS
+# The platform's register file has no layout.
+export GDS_ALLOW_EMPTY = fake.*

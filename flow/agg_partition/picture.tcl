@@ -5,6 +5,18 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
-save_image -resolution 0.25 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Names false} $::env(PICTURE_PNG)
+
+proc save_picture {} {
+  save_image -resolution 0.25 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} $::env(PICTURE_PNG)
+}
+
+# Markers of a router report, such as the congestion of a global route, show
+# only in the viewer's own session.
+if {[info exists ::env(PICTURE_MARKERS)]} {
+  set ::markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] markers $::env(PICTURE_MARKERS)]
+  gui::show {gui::select_marker_category $::markers; save_picture; exit} false
+} else {
+  save_picture
+}

@@ -3,9 +3,18 @@ foreach library $::env(VIEW_LIBS) {
   read_liberty $library
 }
 read_db $::env(VIEW_DB)
+
+# A routed partition has its tree, so the budgets and arcs follow it.
+if {[info exists ::env(VIEW_SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The top adds its own clock tree, so the source latency stays out of the arcs.
 set_clock_latency -source 0 [all_clocks]
