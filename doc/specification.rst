@@ -375,6 +375,16 @@ side, and the lane 0 pair is nearest the pin edge because it feeds the refill
 loop. The leaf flops and the tree lie in the 38 um band south of the macros,
 and the input and output registers at the pin edge.
 
+Each macro's west edge stands midway between two M5 tracks and off the M3
+tracks, so the slots vary by up to 48 nm about 4.2 um. The M5 track along each
+pin face is kept empty, and every pin is reached by an M4 stub into its slot.
+The write-mask pins, which the RTL ties high, share four tie cells per macro
+at the mouth of its slot, and the 4 um of logic band under each slot mouth
+holds no cells. One tie cell per pin had sent 64 extra wires up every slot and
+overflowed the global route by 2,756 tracks. An arrangement of R90 rows of two
+was tried and dropped, because turned macros leave about a third of their pins
+in front of their own M4 supply bars, where the router finds no access.
+
 The west edge (the short edge, 74.3 um) faces the spine and carries every
 signal pin, on M2 and M4, in the spine's bit order. The pins stand beside the
 logic band only, from 2 um to about 37 um, with the clock pin at the centre
@@ -385,8 +395,12 @@ same abstract serves all four placements: the east partitions are placed R0
 and the west ones MY, so the bit order from north to south is the same on
 both sides of the spine.
 
-Signals use M1 to M5. The grid has followpins on M1 and M2, straps on M5 over
-the macros' M4 pins, and M6 straps as the block's supply pins.
+Signals use M1 to M5. The grid has followpins on M1 and M2. In the logic
+band, single M5 straps stand with VDD and VSS 6.28 um apart and repeat with the
+macro row, so that none climbs a slot. One M5 pair in the first slot beside the
+die edge joins the band's grid to the macro row's. M5 straps cross the macros'
+M4 pins, and M6 straps at a 5.4 um pitch run to the die edge as the block's
+supply pins.
 
 Top
 ~~~
@@ -419,7 +433,11 @@ Clock trees
 ``core_clk`` enters at the spine's south end. The top's tree reaches the four
 partition clock pins and its own flops, balanced against the clock latency
 that the partition's timing view gives. Each partition builds its own tree
-from its pin, and the macros' clock pins hang on the register tree. ``fab_clk``
+from its pin. The macros' clock pins hang on the trunk of the register tree
+through a branch of their own, one buffer at the middle of the logic band's
+upper edge and one buffer per clock pin at the slot mouth, so that they are
+clocked ahead of the flops that feed them and their 50 ps hold needs fewer
+buffers. ``fab_clk``
 enters on the north edge and reaches only the register block.
 
 Partition port budgets
