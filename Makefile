@@ -14,16 +14,24 @@ KIT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   agg_partition-placed-check agg_partition-check agg_partition-early agg_combiner-early-synth ci
 
 help:
-	@echo "bench                     testbench, design and lock checks of both levels"
-	@echo "agg_partition-place       partition from synthesis through placement"
-	@echo "agg_partition-abstract    partition abstract and timing views"
-	@echo "agg_combiner-place        top from synthesis through placement"
+	@echo "bench                       testbench, coverage and mutants of both levels"
+	@echo "agg_partition-place         partition from synthesis through placement"
+	@echo "agg_partition-route         partition through clock tree, routing and fill"
+	@echo "agg_partition-final         partition DEF, GDS and netlist for sign-off"
+	@echo "agg_partition-abstract      partition abstract and timing views"
 	@echo "agg_partition-placed-check  legal placement, supplies and constraints"
-	@echo "agg_partition-check       floorplan and scan targets of the partition"
-	@echo "agg_partition-equivalence placed netlist against the RTL"
-	@echo "reset-xcheck              four-state check of the control outputs after reset"
-	@echo "agg_partition-scan-shift  scan flush through every partition chain"
-	@echo "ci                        everything that CI runs"
+	@echo "agg_partition-check         floorplan and scan targets of the partition"
+	@echo "agg_partition-equivalence   placed netlist against the RTL"
+	@echo "agg_partition-early         early sign-off run of the placed partition"
+	@echo "agg_combiner-place          top from synthesis through placement"
+	@echo "agg_combiner-final          top through clock tree, routing, fill and GDS"
+	@echo "agg_combiner-placed-check   legal placement, supplies and constraints of the top"
+	@echo "agg_combiner-check          floorplan and scan targets of the top"
+	@echo "reset-xcheck                four-state check of the control outputs after reset"
+	@echo "agg_partition-scan-shift    scan flush through every partition chain"
+	@echo "agg_combiner-scan-shift     scan flush through every chain of the top"
+	@echo "flat-timing                 timing across both levels with extracted parasitics"
+	@echo "ci                          everything that CI runs"
 
 # testbench and sign-off configuration
 bench:
@@ -50,7 +58,7 @@ agg_partition-placed-check: build/agg_partition/placed.def
 	  PLACED_LIBS='$(call PARTITION_LIBS,SS)' openroad -exit scripts/check_placed.tcl
 
 agg_partition-check: build/agg_partition/placed.def scripts/check_floorplan.tcl
-	CHECK_LEVEL=agg_partition CHECK_DEF=$< CHECK_CONFIG=flow/agg_partition/config.mk \
+	CHECK_LEVEL=agg_partition CHECK_DEF=$< CHECK_CONFIG='flow/agg_partition/config.mk $(PARTITION_RESULTS)/outline.mk' \
 	  openroad -exit scripts/check_floorplan.tcl
 
 agg_partition-early: build/agg_partition/placed.def
@@ -62,8 +70,14 @@ agg_combiner-early-synth: build/agg_combiner/synth/agg_combiner.v
 # continuous integration
 # Every step runs, whatever the one before it gave, and the count closes the run.
 CI_STEPS := bench agg_partition-place agg_partition-placed-check agg_partition-check \
-  agg_partition-equivalence agg_partition-early agg_partition-abstract agg_combiner-synth \
+  agg_partition-equivalence agg_partition-early agg_partition-abstract ci-agg_combiner-synth \
   agg_combiner-early-synth reset-xcheck agg_partition-scan-shift
+
+# CI synthesizes the top against the placed partition's views, so that it
+# need not route the partition
+.PHONY: ci-agg_combiner-synth
+ci-agg_combiner-synth:
+	$(MAKE) --no-print-directory agg_combiner-synth TOP_PARTITION_VIEWS=build/agg_partition/views/placed
 
 ci:
 	@passed=0; failed=0; missed=""; \

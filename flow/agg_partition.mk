@@ -90,7 +90,10 @@ $(PARTITION)/final/agg_partition.%: $(PARTITION_RESULTS)/6_final.%
 # The routed views take the extracted parasitics and the built tree. The placed
 # ones let the top start before the partition is routed.
 PARTITION_VIEWS := $(PARTITION)/views/agg_partition.lef \
-  $(foreach corner,slow fast,$(PARTITION)/views/agg_partition_$(corner).lib)
+  $(foreach corner,slow typical fast,$(PARTITION)/views/agg_partition_$(corner).lib)
+
+# liberty corner of each view
+view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
 agg_partition-views: $(PARTITION_VIEWS)
 
@@ -98,7 +101,7 @@ $(PARTITION)/views/agg_partition_%.lib: $(PARTITION_RESULTS)/6_final.def \
   flow/agg_partition/views.tcl $(PARTITION_SDC)
 	mkdir -p $(PARTITION)/views
 	VIEW_CORNER=$* VIEW_DB=$(PARTITION_RESULTS)/6_final.odb VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef \
-	  VIEW_OUT=$(PARTITION)/views VIEW_LIBS="$(call PARTITION_LIBS,$(if $(filter slow,$*),SS,FF))" \
+	  VIEW_OUT=$(PARTITION)/views VIEW_LIBS="$(call PARTITION_LIBS,$(call view_corner,$*))" \
 	  VIEW_SDC=constraints/agg_partition/view.sdc \
 	  $(call pnr_script,flow/agg_partition/views.tcl) > $(PARTITION)/views/$*.log 2>&1 \
 	  || (tail -20 $(PARTITION)/views/$*.log; exit 1)

@@ -75,3 +75,10 @@ utl::report [format "outline: %d flops, %.0f um2 of cells after the scan swap, %
   $flops $cell_area $macro_area]
 utl::report [format "outline: core %.3f x %.3f um, die %s, utilization %.1f%%" $width $height \
   $::env(DIE_AREA) [expr {100 * $cell_area / ($width * $height - $macro_area)}]]
+
+# The floorplan check reads the outline from here, because the rows of the
+# placed design stop at the macro row.
+set record [open [file join $::env(RESULTS_DIR) outline.mk] w]
+puts $record "export DIE_AREA = $::env(DIE_AREA)"
+puts $record "export CORE_AREA = $::env(CORE_AREA)"
+close $record
