@@ -108,12 +108,12 @@ $(PARTITION)/views/agg_partition_%.lib: $(PARTITION_RESULTS)/6_final.def \
 
 $(PARTITION)/views/agg_partition.lef: $(PARTITION)/views/agg_partition_slow.lib
 
-agg_partition-abstract: $(PARTITION)/views/placed/agg_partition_slow.lib $(PARTITION)/views/placed/agg_partition_fast.lib
+agg_partition-abstract: $(foreach corner,slow typical fast,$(PARTITION)/views/placed/agg_partition_$(corner).lib)
 
 $(PARTITION)/views/placed/agg_partition_%.lib: $(PARTITION_RESULTS)/3_place.odb flow/agg_partition/views.tcl $(PARTITION_SDC)
 	mkdir -p $(PARTITION)/views/placed
 	VIEW_CORNER=$* VIEW_DB=$< VIEW_OUT=$(PARTITION)/views/placed \
-	  VIEW_LIBS="$(call PARTITION_LIBS,$(if $(filter slow,$*),SS,FF))" \
+	  VIEW_LIBS="$(call PARTITION_LIBS,$(call view_corner,$*))" \
 	  VIEW_SDC=constraints/agg_partition/view.sdc \
 	  $(call pnr_script,flow/agg_partition/views.tcl) > $(PARTITION)/views/placed/$*.log 2>&1 \
 	  || (tail -20 $(PARTITION)/views/placed/$*.log; exit 1)

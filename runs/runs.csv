@@ -19,3 +19,4 @@ agg_partition_route_2,agg_partition,global route,12.4,0.0,not run,900 (global ro
 agg_partition_route_3,agg_partition,global route,18.4,0.0,not run,1873 (global route),not run,2997,runs/agg_partition_route_3.rst
 agg_partition_route_4,agg_partition,route,-12.2,-44.4,not run,0 (global route),0 (detailed route),2919,runs/agg_partition_route_4.rst
 agg_partition_signoff_1,agg_partition,sign-off,33.3,0.0,3.3,0 (global route),0 (drc),2919,runs/agg_partition_signoff_1.rst
+agg_partition_signoff_2,agg_partition,sign-off,33.3,0.0,3.3,0,0,2919,runs/agg_partition_signoff_2.rst

@@ -193,7 +193,8 @@ if {$level eq "agg_partition"} {
   foreach entry $row {
     lassign $entry x_min x_max name
     set slot [expr {$x_min - $previous}]
-    if {$slot < $slot_width - 0.01} {
+    # macro edges stand between routing tracks, which moves a slot by up to 48 nm
+    if {$slot < $slot_width - 0.05} {
       fail [format "pin slot west of %s is %.3f um, under %.3f um" $name $slot $slot_width]
     }
     set previous $x_max
