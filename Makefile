@@ -10,7 +10,7 @@ KIT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_LEF)/fakeregfile_128x64.lef
 
-.PHONY: help bench reset-xcheck agg_partition-scan-shift agg_combiner-scan-shift flat-timing \
+.PHONY: help bench reset-xcheck agg_partition-scan-shift agg_combiner-scan-shift flat-timing ir-sum signoff \
   agg_partition-placed-check agg_partition-check agg_partition-early agg_combiner-early-synth ci
 
 help:
@@ -31,6 +31,9 @@ help:
 	@echo "agg_partition-scan-shift    scan flush through every partition chain"
 	@echo "agg_combiner-scan-shift     scan flush through every chain of the top"
 	@echo "flat-timing                 timing across both levels with extracted parasitics"
+	@echo "ir-sum                      static drop of both levels against the whole budget"
+	@echo "layouts                     both levels from the sources to GDS, partition first"
+	@echo "signoff                     layouts, whole sign-off of both levels, then the checks across them"
 	@echo "ci                          everything that CI runs"
 
 # testbench and sign-off configuration
@@ -45,13 +48,24 @@ reset-xcheck:
 agg_partition-scan-shift: build/agg_partition/placed.v
 	CHECK_SIMULATE='$(call check_simulate,scan_shift_tb)' scripts/scan_shift $< agg_partition 16 build/checks/agg_partition-scan-shift
 
-agg_combiner-scan-shift: build/agg_combiner/placed.v build/agg_partition/placed.v
-	CHECK_SIMULATE='$(call check_simulate,scan_shift_tb)' scripts/scan_shift --partition build/agg_partition/placed.v $< agg_combiner 104 build/checks/agg_combiner-scan-shift
+# The top's chains are reordered after the clock tree, so the flush runs on
+# the final netlists of both levels.
+TOP_SCAN_NETLIST ?= build/agg_combiner/final/agg_combiner.v
+PARTITION_SCAN_NETLIST ?= build/agg_partition/final/agg_partition.v
+agg_combiner-scan-shift: $(TOP_SCAN_NETLIST)
+	CHECK_SIMULATE='$(call check_simulate,scan_shift_tb)' scripts/scan_shift --partition $(PARTITION_SCAN_NETLIST) \
+	  $< agg_combiner 104 build/checks/agg_combiner-scan-shift
 
-FLAT_TOP ?= build/signoff/agg_combiner
-FLAT_PARTITION ?= build/signoff/agg_partition
+SIGNOFF_TOP ?= build/signoff/agg_combiner
+SIGNOFF_PARTITION ?= build/signoff/agg_partition
+FLAT_TOP ?= $(SIGNOFF_TOP)
+FLAT_PARTITION ?= $(SIGNOFF_PARTITION)
 flat-timing:
 	CHECK_TIMER='$(CHECK_TIMER)' scripts/flat_timing $(FLAT_TOP) $(FLAT_PARTITION) build/checks/flat-timing
+
+# The drops of the two levels add, and their sum is held to the whole budget.
+ir-sum:
+	scripts/ir_sum --limit 3.0 $(SIGNOFF_TOP)/report.json $(SIGNOFF_PARTITION)/report.json
 
 agg_partition-placed-check: build/agg_partition/placed.def
 	PLACED_DEF=$< PLACED_SDC=constraints/agg_partition/func.sdc PLACED_LEFS='$(KIT_LEFS)' \
@@ -65,25 +79,51 @@ agg_partition-early: build/agg_partition/placed.def
 	signoff run signoff/agg_partition.toml --early $< --out build/agg_partition/early
 
 agg_combiner-early-synth: build/agg_combiner/synth/agg_combiner.v
-	signoff run signoff/agg_combiner.toml --early $< --out build/agg_combiner/early_synth
+	signoff run signoff/agg_combiner.toml --early $< -D partition_views=$(TOP_PARTITION_VIEWS) --out build/agg_combiner/early_synth
+
+# whole sign-off of both levels, then the checks across them
+# Only one whole run may use the machine at a time, so each waits for the
+# lock. Every step runs, whatever the one before it gave. The scan flush
+# reads the netlists that sign-off judged.
+SIGNOFF_LOCK ?= /tmp/willowherb-signoff.lock
+SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_partition.toml --out $(SIGNOFF_PARTITION)" \
+  "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_combiner.toml --out $(SIGNOFF_TOP)" \
+  "$(MAKE) --no-print-directory flat-timing" \
+  "$(MAKE) --no-print-directory agg_combiner-scan-shift TOP_SCAN_NETLIST=$(SIGNOFF_TOP)/layout/final.v PARTITION_SCAN_NETLIST=$(SIGNOFF_PARTITION)/layout/final.v" \
+  "$(MAKE) --no-print-directory ir-sum"
+
+# every layout from the sources, partition first, so that the top takes the
+# routed partition's views
+.PHONY: layouts
+layouts:
+	$(MAKE) --no-print-directory agg_partition-final agg_partition-views
+	$(MAKE) --no-print-directory agg_combiner-views
+	$(MAKE) --no-print-directory agg_combiner-final
+
+signoff: layouts
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff steps: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # continuous integration
 # Every step runs, whatever the one before it gave, and the count closes the run.
 CI_STEPS := bench agg_partition-place agg_partition-placed-check agg_partition-check \
-  agg_partition-equivalence agg_partition-early agg_partition-abstract ci-agg_combiner-synth \
+  agg_partition-equivalence agg_partition-early agg_partition-abstract agg_combiner-synth \
   agg_combiner-early-synth reset-xcheck agg_partition-scan-shift
 
 # CI synthesizes the top against the placed partition's views, so that it
 # need not route the partition
-.PHONY: ci-agg_combiner-synth
-ci-agg_combiner-synth:
-	$(MAKE) --no-print-directory agg_combiner-synth TOP_PARTITION_VIEWS=build/agg_partition/views/placed
+CI_VIEWS := TOP_PARTITION_VIEWS=build/agg_partition/views/placed
 
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step $(CI_VIEWS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \

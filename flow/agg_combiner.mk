@@ -7,10 +7,39 @@ TOP_HOOKS := $(foreach hook,outline pins pin_order macros pdn,flow/agg_combiner/
   $(wildcard flow/scan/*.tcl) flow/agg_combiner/config.mk
 
 # The partition enters the top as a hardened block, by its abstract and its
-# timing views alone.
-TOP_PARTITION_VIEWS ?= build/agg_partition/views
+# timing views alone. The top works on a copy of the routed views and layout,
+# so that a new partition run does not change them under a running top, and
+# adds the typical view that power and drop analysis read.
+TOP_VIEWS_COPY := build/top_views/routed
+TOP_PARTITION_VIEWS ?= $(TOP_VIEWS_COPY)
 TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/agg_partition.lef
 TOP_PARTITION_LIBS := $(TOP_PARTITION_VIEWS)/agg_partition_slow.lib $(TOP_PARTITION_VIEWS)/agg_partition_fast.lib
+
+# partition views
+# These targets have no prerequisites on purpose. A rule on the partition's
+# files would let a make call at the top rebuild the partition.
+.PHONY: agg_combiner-views
+agg_combiner-views:
+	rm -f $(TOP_VIEWS_COPY)/agg_partition_typical.lib
+	$(MAKE) --no-print-directory $(TOP_VIEWS_COPY)/agg_partition_typical.lib
+
+$(TOP_VIEWS_COPY)/agg_partition_typical.lib:
+	mkdir -p $(TOP_VIEWS_COPY)
+	cp $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef $(TOP_VIEWS_COPY)
+	VIEW_CORNER=typical VIEW_DB=$(TOP_VIEWS_COPY)/6_final.odb VIEW_SPEF=$(TOP_VIEWS_COPY)/6_final.spef \
+	  VIEW_OUT=$(TOP_VIEWS_COPY) VIEW_LIBS="$(call PARTITION_LIBS,TT)" \
+	  VIEW_SDC=constraints/agg_partition/view.sdc \
+	  $(call pnr_script,flow/agg_partition/views.tcl) > $(TOP_VIEWS_COPY)/typical.log 2>&1 \
+	  || (tail -20 $(TOP_VIEWS_COPY)/typical.log; exit 1)
+	klayout -zz -rd source=$(PARTITION)/final/agg_partition.gds -rd design=agg_partition \
+	  -rd target=$(TOP_VIEWS_COPY)/agg_partition.gds -r flow/agg_combiner/partition_gds.py
+	cp $(PARTITION)/views/agg_partition.lef $(PARTITION)/views/agg_partition_slow.lib \
+	  $(PARTITION)/views/agg_partition_fast.lib $(TOP_VIEWS_COPY)
+	md5sum $(PARTITION)/final/agg_partition.gds $(TOP_VIEWS_COPY)/agg_partition.lef \
+	  $(TOP_VIEWS_COPY)/*.lib > $(TOP_VIEWS_COPY)/views.md5
+
+$(foreach view,agg_partition.lef agg_partition_slow.lib agg_partition_fast.lib agg_partition.gds,$(TOP_VIEWS_COPY)/$(view)): \
+  $(TOP_VIEWS_COPY)/agg_partition_typical.lib
 
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL*
 
@@ -81,21 +110,28 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final DEF and GDS for sign-off
-TOP_FINAL := $(TOP)/final/agg_combiner.def $(TOP)/final/agg_combiner.gds
+TOP_FINAL := $(foreach kind,def gds v,$(TOP)/final/agg_combiner.$(kind))
 
 agg_combiner-final: $(TOP_FINAL)
 
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb flow/agg_combiner/final.tcl
 	$(top_flow) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_PARTITION_VIEWS)/agg_partition.gds
 	$(top_flow) do-gds
+
+$(TOP_RESULTS)/6_final.v: $(TOP_RESULTS)/6_final.def
 
 $(TOP)/final/agg_combiner.%: $(TOP_RESULTS)/6_final.%
 	mkdir -p $(TOP)/final
 	cp $< $@
 
 $(TOP)/placed.png: $(TOP)/placed.def flow/agg_combiner/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PARTITION_LEF=$(TOP_PARTITION_LEF) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/agg_combiner/picture.tcl > $(TOP)/picture.log 2>&1 \
+	  || (tail -20 $(TOP)/picture.log; exit 1)
+
+$(TOP)/routed.png: $(TOP)/final/agg_combiner.def flow/agg_combiner/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PARTITION_LEF=$(TOP_PARTITION_LEF) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/agg_combiner/picture.tcl > $(TOP)/picture.log 2>&1 \
 	  || (tail -20 $(TOP)/picture.log; exit 1)

@@ -104,6 +104,26 @@ foreach {check delay} {setup max hold min} {
   report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -fields {slew cap} -digits 1 >> $report
 }
 
+# paths across the partition pins, whose budgets flat timing settles
+set boundary [get_pins [lmap instance $instances {string cat $instance /*}]]
+foreach {check delay} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $delay -through $boundary -group_path_count 1]
+  set worst {}
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {$worst eq ""} {
+    puts "flat_timing: $mode $corner: no $check path across the partition pins"
+    set failed 1
+    continue
+  }
+  lassign $worst slack endpoint
+  puts [format "flat_timing: %s %s boundary %s: worst slack %.1f ps at %s" $mode $corner $check $slack $endpoint]
+}
+
 if {$failed} {
   fail "$mode $corner (paths in $report)"
 }

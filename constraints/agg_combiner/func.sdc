@@ -8,6 +8,11 @@ create_clock -name fab_clk -period 2222 [get_ports fab_clk]
 set_clock_uncertainty -setup 35 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
+# mission mode
+# test_mode is tied low in the system. Holding it here keeps the reset pins
+# off the synchronizers' bypass, so each reset reaches only its synchronizer.
+set_case_analysis 0 [get_ports test_mode]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

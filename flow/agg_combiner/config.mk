@@ -70,9 +70,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)route.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)final.tcl
 
 # GDS
-# The partition's layout is merged once it has one, and the platform's register
-# file has none.
-export PARTITION_GDS ?= $(WORK_HOME)/../agg_partition/final/agg_partition.gds
+# The partition's layout is merged once it has one, from the copy beside its
+# views, and the platform's register file has none.
+export PARTITION_GDS ?= $(PARTITION_VIEWS)/agg_partition.gds
 ifneq ($(wildcard $(PARTITION_GDS)),)
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 export GDS_ALLOW_EMPTY = fake.*
