@@ -31,6 +31,7 @@ help:
 	@echo "agg_partition-scan-shift    scan flush through every partition chain"
 	@echo "agg_combiner-scan-shift     scan flush through every chain of the top"
 	@echo "flat-timing                 timing across both levels with extracted parasitics"
+	@echo "vt-share                    SLVT share of both final layouts"
 	@echo "ir-sum                      static drop of both levels against the whole budget"
 	@echo "layouts                     both levels from the sources to GDS, partition first"
 	@echo "signoff                     layouts, whole sign-off of both levels, then the checks across them"
@@ -63,6 +64,15 @@ FLAT_PARTITION ?= $(SIGNOFF_PARTITION)
 flat-timing:
 	CHECK_TIMER='$(CHECK_TIMER)' scripts/flat_timing $(FLAT_TOP) $(FLAT_PARTITION) build/checks/flat-timing
 
+# share of SLVT cells, against the specification's 32%
+VT_DEFS ?= build/agg_partition/final/agg_partition.def build/agg_combiner/final/agg_combiner.def
+.PHONY: vt-share agg_partition-vt-share
+vt-share:
+	scripts/vt_share 32 $(VT_DEFS)
+
+agg_partition-vt-share: build/agg_partition/placed.def
+	scripts/vt_share 32 $<
+
 # The drops of the two levels add, and their sum is held to the whole budget.
 ir-sum:
 	scripts/ir_sum --limit 3.0 $(SIGNOFF_TOP)/report.json $(SIGNOFF_PARTITION)/report.json
@@ -90,7 +100,8 @@ SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/a
   "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_combiner.toml --out $(SIGNOFF_TOP)" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory agg_combiner-scan-shift TOP_SCAN_NETLIST=$(SIGNOFF_TOP)/layout/final.v PARTITION_SCAN_NETLIST=$(SIGNOFF_PARTITION)/layout/final.v" \
-  "$(MAKE) --no-print-directory ir-sum"
+  "$(MAKE) --no-print-directory ir-sum" \
+  "$(MAKE) --no-print-directory vt-share"
 
 # every layout from the sources, partition first, so that the top takes the
 # routed partition's views
@@ -113,7 +124,7 @@ signoff: layouts
 # Every step runs, whatever the one before it gave, and the count closes the run.
 CI_STEPS := bench agg_partition-place agg_partition-placed-check agg_partition-check \
   agg_partition-equivalence agg_partition-early agg_partition-abstract agg_combiner-synth \
-  agg_combiner-early-synth reset-xcheck agg_partition-scan-shift
+  agg_combiner-early-synth reset-xcheck agg_partition-scan-shift agg_partition-vt-share
 
 # CI synthesizes the top against the placed partition's views, so that it
 # need not route the partition

@@ -41,9 +41,10 @@ current RTL or layout. Runs are those of the top-level testbench
      - high
      - One row of eight macros, R0, along the north edge, each with a 5 um
        pin slot on its west side opening south onto the logic.
-     - partition global route with no overflow, congestion map and layout
-       picture under runs/
-     - open
+     - partition routing: runs/agg_partition_route_1.rst to
+       agg_partition_route_4.rst (congestion map and routed picture), no
+       detailed-route fault, and the partition's whole sign-off run
+     - covered
    * - R3
      - The payload took its key from the head flop, which by then holds the
        next key: sender 3 with head 100 and next 105 pops 100, head takes
@@ -94,10 +95,9 @@ current RTL or layout. Runs are those of the top-level testbench
      - high
      - Top chains sized from the flop count: 40 chains of at most 300, scan
        port width 104 (40 top chains and 64 partition chains).
-     - chain-length check and the scan shift simulation through every chain
-       (the partition's 16 chains pass; the top's chains are not stitched
-       yet)
-     - open
+     - floorplan check (chain lengths and clocks) and the scan flush
+       through all 104 chains of the signed-off netlists (longest 296)
+     - covered
    * - R8
      - Dropping duplicates at the partition output leaks output credits,
        because the pop has already spent one; after eight duplicates the

@@ -9,23 +9,25 @@ Hand-off views
 --------------
 
 ================================ ===============================================
-View                             Use
+View                             Where it is built
 ================================ ===============================================
-GDS (both levels)                Stream-in of the block; the partition GDS is
-                                 referenced by the top's.
-LEF abstract (both levels)       Placement and routing above the block.
-Liberty, slow and fast           Top-level timing at SS and FF. Timing through
-                                 the SRAMs rests on a typical-only view and is
-                                 an estimate.
-Netlist (both levels)            Gate-level simulation and equivalence.
-SPEF, slow and fast              Flat timing with extracted parasitics.
-SDC by mode                      ``func``, ``shift`` and ``capture``.
-Port budgets and pin order       The partition's budgets (specification,
-                                 Partition port budgets) and its pin order
-                                 along the spine (flow/pin_order.tcl).
+GDS, both levels                 ``make layouts``: build/agg_partition/final/
+                                 and build/agg_combiner/final/. The top's GDS
+                                 holds the partition's.
+DEF and netlist, both levels     the same folders
+LEF abstract and Liberty of the  ``make agg_partition-views``: slow, typical and
+partition                        fast, one corner a session
+SPEF, both levels                the sign-off runs' extraction
+                                 (build/signoff/NAME/parasitics/)
+SDC by mode                      constraints/agg_partition/ and
+                                 constraints/agg_combiner/ (``func``,
+                                 ``shift``, ``capture``)
+Port budgets and pin order       the specification's partition port budgets
+                                 and flow/pin_order.tcl
 ================================ ===============================================
 
-``make handoff`` builds every view from a clean checkout.
+The top's own LEF abstract and Liberty view are not built yet. Timing through
+the SRAMs rests on a typical-only view and is an estimate.
 
 Clocks and resets
 -----------------

@@ -7,28 +7,40 @@ ASAP7 for a 900 MHz core clock as a top level, `agg_combiner`, around four
 placements of one hardened partition, `agg_partition`, each holding eight
 two-port SRAM macros (32 in all).
 
-![Top level after placement](runs/agg_combiner_place_5.png)
+![Routed top level with its four partitions](runs/agg_combiner_route_3.png)
 
-**Status: not signed off.** Both levels are placed; clock trees, routing, GDS
-and the full sign-off run are the next stage. The table below gives each
-target with the figure measured so far and the run that gave it.
+**Status: not signed off.** The partition passes sign-off (`SIGNOFF PASS`).
+The top's whole sign-off run is open on four items, listed in
+`signoff/pending` with their figures: gate simulation from random starts, the
+top's share of static IR drop, one DRC rule that the sign-off command judges
+inside the register files, and the record of figures. The RTL is not frozen
+yet, because the gate-simulation item needs a change of the reset path to the
+partitions. The late change (duplicate drop, as an ECO) has not been made.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Ingress throughput, keys spread evenly | 1000 per kcycle | 1000 | testbench `+test=workload` (sign-off `goals`) |
-| Merge throughput, keys spread evenly | 1000 per kcycle | 1000 | testbench `+test=workload` (sign-off `goals`) |
-| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 1111 ps | partition +14.4 ps, top +14.4 ps (placement, ideal clocks) | runs/agg_partition_place_4.rst, runs/agg_combiner_place_4.rst |
-| Hold at FF, 8 ps uncertainty | >= 0 | partition +3.1 ps, top +2.4 ps (placement) | same |
-| Partition utilization at start | 53% | 52.7% | runs/agg_partition_place_4.rst |
-| Partition aspect | 1.4:1 | 1.40:1 (100.6 x 72.1 um core) | runs/agg_partition_place_4.rst |
-| Channel between partitions | <= 10 um | see runs/agg_combiner_place_4.rst | runs/agg_combiner_place_4.rst |
-| Scan chains | <= 320 flops | partition 16 chains, at most 256 | `make agg_partition-scan-shift` |
-| SLVT share | <= 32% of cells | partition about 6% (placement) | runs/agg_partition_place_4.rst |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | not measured yet | |
-| Sign-off (both levels, frozen design and ECO) | SIGNOFF PASS | not run yet | |
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Ingress throughput, keys spread evenly | 1000 per kcycle | 1000 | runs/agg_combiner_signoff_1.rst (`goals`) | f4ac7ce |
+| Merge throughput, keys spread evenly | 1000 per kcycle | 1000 | same | f4ac7ce |
+| Setup at SS, 5% OCV, 35 ps uncertainty, 1111 ps | >= 0 | partition +33.3 ps, top +82.9 ps, flat across both levels +32.6 ps | runs/agg_partition_signoff_2.rst, runs/agg_combiner_signoff_1.rst | 94efef7, f4ac7ce |
+| Hold at FF, 8 ps uncertainty | >= 0 | partition +3.3 ps, top +7.2 ps, flat +3.3 ps | same | same |
+| Setup and hold in shift and capture (10 ns) | >= 0 | flat +5,010 ps setup, +3.3 ps hold | runs/agg_combiner_signoff_1.rst | f4ac7ce |
+| Partition utilization at start | 53% | 52.7% | runs/agg_partition_place_4.rst | fd14122 |
+| Partition aspect | 1.4:1 | 1.40:1 (core 100.6 x 72.1 um) | same | fd14122 |
+| Channel between partitions | <= 10 um | 9.99 um (spine 51.9 um, die 261.7 x 162.8 um) | runs/agg_combiner_route_3.rst | f4ac7ce |
+| Scan chains | <= 320 flops | 104 chains, longest 296, all flushed | runs/agg_combiner_signoff_1.rst | f4ac7ce |
+| SLVT share | <= 32% of cells | partition 5.3%, top 1.2% | `make vt-share` (scripts/vt_share) on the final layouts | f4ac7ce |
+| Static IR drop, partition share | 1.0% | 0.88% | runs/agg_partition_signoff_2.rst | 94efef7 |
+| Static IR drop, top share | 2.0% | VDD 2.30%, VSS 2.65% (open) | runs/agg_combiner_signoff_1.rst | f4ac7ce |
+| Static IR drop, both levels | 3% | VDD 2.87%, VSS 3.54% (open) | `make ir-sum` | f4ac7ce |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/agg_partition_signoff_2.rst | 94efef7 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 26 passed, 4 open | runs/agg_combiner_signoff_1.rst | f4ac7ce |
+| Late change (ECO) signed off at both levels | SIGNOFF PASS | not started | | |
 
-Figures from placement rest on the typical-only SRAM view and on ideal clocks,
-so they are estimates.
+The drop figures count each register file at the 8 mW that the sign-off
+command takes: its Liberty view's own 5 mW plus the 3 mW that the locked
+partition limits add. At the specification's 3 mW a macro the same layout
+drops 1.18% (VDD) and 1.09% (VSS) in the top. Timing through the SRAMs rests
+on their typical-only view and is an estimate, derated 10%.
 
 ## Documents
 
@@ -37,24 +49,29 @@ so they are estimates.
 - `doc/interface.rst`: ports, registers and the outcome of every collision.
 - `doc/design_review.rst`: the faults found in the plan, their fixes and the
   runs that cover them.
+- `doc/verification.rst`: testbench runs, coverage, mutants and the bench's
+  weaknesses.
 - `doc/integration.rst`: hand-off views, clocks, resets, link partner and
   software rules for chip integration.
-- `runs/`: a table of the runs (`runs/runs.csv`) and a record of each run
-  that decided something.
+- `runs/`: the table of runs (`runs/runs.csv`), the recorded sign-off figures
+  (`runs/signoff.csv`) and a record of each run that decided something.
 
 ## Building and checking
 
 The project needs the installed tools named in `tools/README.rst` (synthesis,
 placement and routing, simulation and equivalence), OpenROAD-flow-scripts with
-the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, and the sign-off
-command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS`
-counts as signed off.
+the ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, and the
+sign-off command `signoff`, which is the project's sign-off: only its
+`SIGNOFF PASS` counts as signed off. Where the command itself cannot judge an
+item, the row in `signoff/pending` says so with a reason that starts with
+'tool:'.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (`.ci/run`): the testbench, coverage and mutants at both levels, the partition from synthesis through placement with its placed-design, floorplan and equivalence checks, the early sign-off run of both levels, the four-state reset check and the scan flush. |
+| `make ci` | What CI runs (`.ci/run`): the testbench, goals, coverage and mutants at both levels, the partition from synthesis through placement with its placed-design, floorplan, SLVT and equivalence checks, the early sign-off run of both levels, the four-state reset check and the partition's scan flush. It closes with a count of passed and failed steps. |
+| `make layouts` | Both levels from the sources to GDS, the partition first. |
+| `make signoff` | `make layouts`, the whole sign-off run of both levels, then flat timing across both levels, the scan flush of all 104 chains, the sum of both levels' IR drop and the SLVT share. |
 | `make bench` | The testbench, coverage and mutant checks of both levels. |
-| `make agg_partition-place`, `make agg_combiner-place` | Synthesis through placement of each level. |
 | `make help` | Every target. |
 
 `build/` holds every generated file and is not committed.
