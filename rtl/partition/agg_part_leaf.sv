@@ -130,8 +130,20 @@ module agg_part_leaf (
   end
 
   // checks
-  ring_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) arrival |-> !fill[4]);
-  pop_empty : assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> head_valid);
-  pop_twice : assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |=> !pop);
+`ifndef SYNTHESIS
+  // The flops power up at random and the reset reaches them a few cycles
+  // later, so the checks hold from the first reset on.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  ring_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) arrival |-> !fill[4]);
+  pop_empty : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) pop |-> head_valid);
+  pop_twice : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) pop |=> !pop);
+`endif
 
 endmodule

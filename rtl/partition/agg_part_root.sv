@@ -129,7 +129,19 @@ module agg_part_root (
   end
 
   // checks
-  credit_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) pop && !out_credit |-> credit_count != 4'd0);
-  credit_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) out_credit && !pop |-> credit_count < 4'(agg_pkg::OUT_BUFFER_DEPTH));
+`ifndef SYNTHESIS
+  // The flops power up at random and the reset reaches them a few cycles
+  // later, so the checks hold from the first reset on.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  credit_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) pop && !out_credit |-> credit_count != 4'd0);
+  credit_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) out_credit && !pop |-> credit_count < 4'(agg_pkg::OUT_BUFFER_DEPTH));
+`endif
 
 endmodule

@@ -359,14 +359,26 @@ module agg_partition (
   assign scan_out = '0;
 
   // checks
-  pop_to_output : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) $past(pop, 4) |-> out_valid_q);
-  bank0_refill_collision : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+`ifndef SYNTHESIS
+  // The flops power up at random and the reset reaches them a few cycles
+  // later, so the checks hold from the first reset on.
+  bit checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  pop_to_output : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) $past(pop, 4) |-> out_valid_q);
+  bank0_refill_collision : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(refill_read[0] && write_enable[0] && refill_address == write_address));
-  bank1_refill_collision : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  bank1_refill_collision : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(refill_read[1] && write_enable[1] && refill_address == write_address));
-  bank0_payload_collision : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  bank0_payload_collision : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(payload_read[0] && write_enable[0] && payload_address == write_address));
-  bank1_payload_collision : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  bank1_payload_collision : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(payload_read[1] && write_enable[1] && payload_address == write_address));
+`endif
 
 endmodule
