@@ -1,5 +1,10 @@
 .DEFAULT_GOAL := help
 
+# $(call keep_date_before,FILE) and $(call keep_date_after,FILE) around a step
+# give FILE back its old date when the step wrote the same content again.
+keep_date_before = if [ -f $(1) ]; then cp -p $(1) $(1).previous; else rm -f $(1).previous; fi
+keep_date_after = if cmp -s $(1) $(1).previous; then touch -r $(1).previous $(1); fi; rm -f $(1).previous
+
 include tools/tools.mk
 include tools/checks.mk
 include flow/agg_partition.mk

@@ -60,14 +60,19 @@ top_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # synthesis
 agg_combiner-synth: $(TOP)/synth/agg_combiner.v
 
-$(TOP)/synth/agg_combiner.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBS) tools/synth.tcl
+$(TOP)/synth/agg_combiner.v: $(TOP)/synth/done ;
+
+$(TOP)/synth/done: $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBS) tools/synth.tcl
 	mkdir -p $(TOP)/synth
 	printf '%s\n' $(TOP_RTL) > $(TOP)/synth/files.f
+	$(call keep_date_before,$(TOP)/synth/agg_combiner.v)
 	SYNTH_BLOCK_LIBS=$(abspath $(TOP_PARTITION_VIEWS)/agg_partition_slow.lib) \
 	SYNTH_BLOCK_LEFS=$(abspath $(TOP_PARTITION_LEF)) \
 	  $(call synthesize,agg_combiner,$(TOP)/synth/files.f,constraints/agg_combiner/func.sdc,$(TOP)/synth) \
 	  > $(TOP)/synth/synth.log 2>&1 || (tail -20 $(TOP)/synth/synth.log; exit 1)
+	$(call keep_date_after,$(TOP)/synth/agg_combiner.v)
 	cat $(TOP)/synth/results.txt
+	touch $@
 
 # floorplan, partitions, pins, taps, grid and the scan swap
 agg_combiner-floorplan: $(TOP_RESULTS)/2_floorplan.odb

@@ -26,12 +26,19 @@ partition_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # synthesis
 agg_partition-synth: $(PARTITION)/synth/agg_partition.v
 
-$(PARTITION)/synth/agg_partition.v: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl
+# A netlist equal to the last one keeps its date, so that a change that
+# synthesis drops (assertions, comments) does not rebuild the layout.
+$(PARTITION)/synth/agg_partition.v: $(PARTITION)/synth/done ;
+
+$(PARTITION)/synth/done: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl
 	mkdir -p $(PARTITION)/synth
 	printf '%s\n' $(PARTITION_RTL) > $(PARTITION)/synth/files.f
+	$(call keep_date_before,$(PARTITION)/synth/agg_partition.v)
 	$(call synthesize,agg_partition,$(PARTITION)/synth/files.f,constraints/agg_partition/flow.sdc,$(PARTITION)/synth) \
 	  > $(PARTITION)/synth/synth.log 2>&1 || (tail -20 $(PARTITION)/synth/synth.log; exit 1)
+	$(call keep_date_after,$(PARTITION)/synth/agg_partition.v)
 	cat $(PARTITION)/synth/results.txt
+	touch $@
 
 # floorplan, macros, taps, grid and the scan swap
 # The flow reads a copy of the netlist and a one-line SDC that sources the
