@@ -36,6 +36,7 @@ help:
 	@echo "agg_partition-scan-shift    scan flush through every partition chain"
 	@echo "agg_combiner-scan-shift     scan flush through every chain of the top"
 	@echo "flat-timing                 timing across both levels with extracted parasitics"
+	@echo "agg_combiner-bumps          supply feed points of the top from its final layout"
 	@echo "vt-share                    SLVT share of both final layouts"
 	@echo "ir-sum                      static drop of both levels against the whole budget"
 	@echo "layouts                     both levels from the sources to GDS, partition first"
@@ -78,6 +79,12 @@ vt-share:
 agg_partition-vt-share: build/agg_partition/placed.def
 	scripts/vt_share 32 $<
 
+# supply feed points under the top's bump array, from the final layout
+.PHONY: agg_combiner-bumps
+agg_combiner-bumps: build/agg_combiner/final/agg_combiner.def
+	scripts/bump_sources $< > signoff/agg_combiner.bumps.toml.new
+	mv signoff/agg_combiner.bumps.toml.new signoff/agg_combiner.bumps.toml
+
 # The drops of the two levels add, and their sum is held to the whole budget.
 ir-sum:
 	scripts/ir_sum --limit 3.0 $(SIGNOFF_TOP)/report.json $(SIGNOFF_PARTITION)/report.json
@@ -106,7 +113,10 @@ SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/a
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory agg_combiner-scan-shift TOP_SCAN_NETLIST=$(SIGNOFF_TOP)/layout/final.v PARTITION_SCAN_NETLIST=$(SIGNOFF_PARTITION)/layout/final.v" \
   "$(MAKE) --no-print-directory ir-sum" \
-  "$(MAKE) --no-print-directory vt-share"
+  "$(MAKE) --no-print-directory vt-share" \
+  "$(MAKE) --no-print-directory agg_partition-check" \
+  "$(MAKE) --no-print-directory agg_combiner-check" \
+  "$(MAKE) --no-print-directory reset-xcheck"
 
 # every layout from the sources, partition first, so that the top takes the
 # routed partition's views

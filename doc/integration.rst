@@ -80,6 +80,7 @@ length and parity.
 Power
 -----
 
-The block is fed from bumps on its M9 straps at a pitch of 40 um for each
-rail. The static IR-drop limit of 3% is shared as 1.0% inside the partitions
+The block is fed from bumps at a pitch of 40 um for each rail, the rails
+offset by 20 um, with 16 um pads that land on the M9 straps of their rail.
+The drop figures assume this array and pad size. The static IR-drop limit of 3% is shared as 1.0% inside the partitions
 and 2.0% in the top's grid.

@@ -424,8 +424,10 @@ Power
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add: 1.0% for the partition and 2.0% for the top. Each SRAM macro is
-taken as 3 mW. The top is fed from points on its M9 straps at a bump pitch of
-40 um for each rail, the two rails offset by 20 um.
+taken as 3 mW. The top is fed from a bump array at a pitch of 40 um for each rail, the two
+rails offset by 20 um. Each bump pad is 16 um wide and joins every M9 strap
+of its rail that runs under it, so the drop analysis feeds each such strap at
+points 2 um apart along the pad.
 
 Clock trees
 ~~~~~~~~~~~
