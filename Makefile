@@ -9,13 +9,15 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/agg_partition.mk
 include flow/agg_combiner.mk
+include flow/eco.mk
+include flow/handoff.mk
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_LEF)/fakeregfile_128x64.lef
 
-.PHONY: help bench reset-xcheck agg_partition-scan-shift agg_combiner-scan-shift flat-timing ir-sum signoff \
+.PHONY: help bench reset-xcheck agg_partition-scan-shift agg_combiner-scan-shift flat-timing ir-sum agg_combiner-drc-markers signoff \
   agg_partition-placed-check agg_partition-check agg_partition-early agg_combiner-early-synth ci
 
 help:
@@ -38,8 +40,11 @@ help:
 	@echo "flat-timing                 timing across both levels with extracted parasitics"
 	@echo "agg_combiner-bumps          supply feed points of the top from its final layout"
 	@echo "vt-share                    SLVT share of both final layouts"
+	@echo "agg_combiner-drc-markers    the top's M4.W.3 markers held to the register files' pins"
 	@echo "ir-sum                      static drop of both levels against the whole budget"
-	@echo "layouts                     both levels from the sources to GDS, partition first"
+	@echo "eco                         the late change on the frozen partition, and the top around it"
+	@echo "handoff                     hand-off views of both levels and of the late change"
+	@echo "layouts                     both levels from the sources to GDS, partition first, then the late change"
 	@echo "signoff                     layouts, whole sign-off of both levels, then the checks across them"
 	@echo "ci                          everything that CI runs"
 
@@ -59,16 +64,18 @@ agg_partition-scan-shift: build/agg_partition/placed.v
 # the final netlists of both levels.
 TOP_SCAN_NETLIST ?= build/agg_combiner/final/agg_combiner.v
 PARTITION_SCAN_NETLIST ?= build/agg_partition/final/agg_partition.v
+SCAN_CHECK_DIR ?= build/checks/agg_combiner-scan-shift
 agg_combiner-scan-shift: $(TOP_SCAN_NETLIST)
 	CHECK_SIMULATE='$(call check_simulate,scan_shift_tb)' scripts/scan_shift --partition $(PARTITION_SCAN_NETLIST) \
-	  $< agg_combiner 104 build/checks/agg_combiner-scan-shift
+	  $< agg_combiner 104 $(SCAN_CHECK_DIR)
 
 SIGNOFF_TOP ?= build/signoff/agg_combiner
 SIGNOFF_PARTITION ?= build/signoff/agg_partition
 FLAT_TOP ?= $(SIGNOFF_TOP)
 FLAT_PARTITION ?= $(SIGNOFF_PARTITION)
+FLAT_DIR ?= build/checks/flat-timing
 flat-timing:
-	CHECK_TIMER='$(CHECK_TIMER)' scripts/flat_timing $(FLAT_TOP) $(FLAT_PARTITION) build/checks/flat-timing
+	CHECK_TIMER='$(CHECK_TIMER)' scripts/flat_timing $(FLAT_TOP) $(FLAT_PARTITION) $(FLAT_DIR)
 
 # share of SLVT cells, against the specification's 32%
 VT_DEFS ?= build/agg_partition/final/agg_partition.def build/agg_combiner/final/agg_combiner.def
@@ -84,6 +91,14 @@ agg_partition-vt-share: build/agg_partition/placed.def
 agg_combiner-bumps: build/agg_combiner/final/agg_combiner.def
 	scripts/bump_sources $< > signoff/agg_combiner.bumps.toml.new
 	mv signoff/agg_combiner.bumps.toml.new signoff/agg_combiner.bumps.toml
+
+# The top's deck run sees no pins of the register files inside the partitions,
+# so that the via landings on them stand alone there. This holds each marker
+# of that rule to the register files' M4 pins, which the partition's own run
+# draws and passes.
+MARKER_DEFS ?= build/agg_combiner/final/agg_combiner.def build/agg_partition/final/agg_partition.def
+agg_combiner-drc-markers:
+	scripts/nested_pin_markers $(SIGNOFF_TOP)/drc/violations.txt $(MARKER_DEFS) $(PLATFORM_LEF)/fakeregfile_128x64.lef
 
 # The drops of the two levels add, and their sum is held to the whole budget.
 ir-sum:
@@ -108,15 +123,29 @@ agg_combiner-early-synth: build/agg_combiner/synth/agg_combiner.v
 # lock. Every step runs, whatever the one before it gave. The scan flush
 # reads the netlists that sign-off judged.
 SIGNOFF_LOCK ?= /tmp/willowherb-signoff.lock
-SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_partition.toml --out $(SIGNOFF_PARTITION)" \
+SIGNOFF_STEPS = "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_partition.toml --out $(SIGNOFF_PARTITION)" \
   "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_combiner.toml --out $(SIGNOFF_TOP)" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory agg_combiner-scan-shift TOP_SCAN_NETLIST=$(SIGNOFF_TOP)/layout/final.v PARTITION_SCAN_NETLIST=$(SIGNOFF_PARTITION)/layout/final.v" \
+  "$(MAKE) --no-print-directory agg_combiner-drc-markers" \
   "$(MAKE) --no-print-directory ir-sum" \
   "$(MAKE) --no-print-directory vt-share" \
   "$(MAKE) --no-print-directory agg_partition-check" \
   "$(MAKE) --no-print-directory agg_combiner-check" \
-  "$(MAKE) --no-print-directory reset-xcheck"
+  "$(MAKE) --no-print-directory reset-xcheck" \
+  $(ECO_SIGNOFF_STEPS)
+
+# the same for the late change, on its own sign-off runs
+SIGNOFF_ECO_TOP ?= build/signoff/agg_combiner_eco
+SIGNOFF_ECO_PARTITION ?= build/signoff/agg_partition_eco
+ECO_CHECKS := SIGNOFF_TOP=$(SIGNOFF_ECO_TOP) SIGNOFF_PARTITION=$(SIGNOFF_ECO_PARTITION)
+ECO_SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_partition_eco.toml --out $(SIGNOFF_ECO_PARTITION)" \
+  "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_combiner_eco.toml --out $(SIGNOFF_ECO_TOP)" \
+  "$(MAKE) --no-print-directory flat-timing $(ECO_CHECKS) FLAT_DIR=build/checks/flat-timing-eco" \
+  "$(MAKE) --no-print-directory agg_combiner-scan-shift TOP_SCAN_NETLIST=$(SIGNOFF_ECO_TOP)/layout/final.v PARTITION_SCAN_NETLIST=$(SIGNOFF_ECO_PARTITION)/layout/final.v SCAN_CHECK_DIR=build/checks/agg_combiner-scan-shift-eco" \
+  "$(MAKE) --no-print-directory agg_combiner-drc-markers $(ECO_CHECKS) MARKER_DEFS='$(ECO_TOP)/final/agg_combiner.def $(ECO_PARTITION)/final/agg_partition.def'" \
+  "$(MAKE) --no-print-directory ir-sum $(ECO_CHECKS)" \
+  "$(MAKE) --no-print-directory vt-share VT_DEFS='$(ECO_PARTITION)/final/agg_partition.def $(ECO_TOP)/final/agg_combiner.def'"
 
 # every layout from the sources, partition first, so that the top takes the
 # routed partition's views
@@ -125,6 +154,7 @@ layouts:
 	$(MAKE) --no-print-directory agg_partition-final agg_partition-views
 	$(MAKE) --no-print-directory agg_combiner-views
 	$(MAKE) --no-print-directory agg_combiner-final
+	$(MAKE) --no-print-directory eco
 
 signoff: layouts
 	@passed=0; failed=0; \

@@ -126,6 +126,10 @@ write. Bits 3:2, the error counters and the partition status words come from
 the snapshot and may be up to 64 core cycles plus 8 fabric cycles old. All
 snapshot fields are from one moment of the core.
 
+In the frozen design bits 31:16 of each PARTn_STATUS read zero. After the late
+change they count the duplicates that the partition dropped in the current
+merge, and bits 15:0 count only the records that it output.
+
 The registers reset with ``fab_rst_n``: ACTIVE_LO and ACTIVE_HI read zero, and
 the snapshot fields read zero until SNAP is 1.
 
@@ -151,7 +155,8 @@ out_credit      in    1      The top took one entry of its buffer.
 cfg_active      in    16     Active leaves, read with ``cfg_start``.
 cfg_start       in    1      One-cycle pulse: start a merge.
 stat_word       out   32     Bits 15:0 records output in this merge;
-                             bits 31:16 zero.
+                             bits 31:16 zero, and after the late change
+                             the records dropped in this merge.
 stat_done       out   1      One-cycle pulse: the partition's part is over.
 test_mode       in    1      Test mode.
 scan_en         in    1      Scan shift enable.

@@ -25,8 +25,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# The timing views leave them out (port_environment 0), since the timing
+# model would count the driving cell into every arc.
+if {![info exists port_environment] || $port_environment} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+}
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

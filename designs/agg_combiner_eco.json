@@ -1,0 +1,80 @@
+{
+  "top": "agg_combiner",
+  "files": [
+    "build/eco/src/rtl/agg_pkg.sv",
+    "build/eco/src/rtl/lib/agg_clock_gate.sv",
+    "build/eco/src/rtl/lib/agg_reset_sync.sv",
+    "build/eco/src/rtl/lib/agg_sram_2p.sv",
+    "build/eco/src/rtl/lib/agg_sync.sv",
+    "build/eco/src/rtl/partition/*.sv",
+    "build/eco/src/rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "agg_combiner_tb",
+    "files": [
+      "build/eco/src/model/*.sv",
+      "build/eco/src/tb/agg_combiner_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/src/tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=arrivals +seed=1",
+      "+test=directed +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=random +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=fabric_reset +seed=1",
+      "+test=both_reset +seed=1",
+      "+test=reset_sweep +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=credits +seed=1",
+      "+test=registers +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/*.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "agg_partition"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/agg_combiner/config.mk",
+    "sdc": [
+      "constraints/agg_combiner/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

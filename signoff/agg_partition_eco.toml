@@ -1,0 +1,59 @@
+include = "signoff/agg_partition.limits.toml"
+name = "agg_partition_eco"
+design = "designs/agg_partition_eco.json"
+
+[files]
+synth = "build/eco/agg_partition/synth/agg_partition.v"
+def = "build/eco/agg_partition/final/agg_partition.def"
+gds = "build/eco/agg_partition/final/agg_partition.gds"
+
+# The late change is made on the frozen routed partition. Outline, pins and
+# macros stay where they are.
+[frozen]
+start = "build/agg_partition/final/agg_partition.def"
+keep = ["pins", "pin_order", "outline"]
+
+# the specification's bound on the change: under 5% of the standard cells
+# added, removed, resized or moved
+[[goal]]
+figure = "eco_cells_changed_pct"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / placed_cells"
+max = 5
+
+# port budgets of the specification's partition port budgets table; the top
+# drives each input from a register beside the pins through a buffer
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+input_ns = [0.02, 0.3]
+output_ns = [0.0, 0.3]
+
+# The partition has no reset synchronizer for test mode to bypass. The port
+# keeps the partition's ports the same as the top's scan plan.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset synchronizer in the partition, so test_mode has nothing to bypass"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/agg_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/agg_partition/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/agg_partition/capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the floorplan"
