@@ -465,15 +465,57 @@ The budgets leave the partition 811 ps of the 1,111 ps period on each side of
 the pin, less the 35 ps setup uncertainty. Flat timing across both levels is
 the final word on these paths.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 38c3ead. The last change before it made the
+partition's assertions hold from the first reset on, after gate simulation
+from random start states stopped on them before the reset had reached the
+partition. Three things are fixed with the freeze and read by both levels: the
+partition pin order in the spine's bit order (``flow/pin_order.tcl``), the top
+scan port width of 104 bits, and the partition's 16 chains. A later RTL change
+needs a reason from a report, a review or a failing test. The late change below
+is made as an ECO on the frozen database, with its RTL change as a patch.
+
 Late change
 -----------
 
-After closure the receive engine will mark retransmitted fragments with bit 225
-(dup). Partitions will merge them in order, drop them at the partition output
-and count the drops in ``stat_word[31:16]``. The change will be made as an ECO
-on the frozen partition. To allow it, the flag is stored in SRAM and carried to
-the output stage, the upper status half exists as pins, the end of a
-partition's part is signalled by ``stat_done`` and not by a record, and spare
-cells stand beside the output stage and its credit counter. A dropped record
-has already spent an output credit, so the change must return that credit to
-the partition's own counter in the cycle of the drop.
+After closure the receive engine marks retransmitted fragments with bit 225
+(dup). The frozen design stores the flag in SRAM and carries it to the
+partition's output stage unchanged. The upper status half exists as pins, the
+end of a partition's part is signalled by ``stat_done`` and not by a record,
+and the partition keeps the free area of its 53% start for new cells. The
+change itself is made as an ECO on the frozen partition's routed database,
+with its RTL as a patch, and leaves the outline, the pins and the macros where
+they are. The top's RTL is unchanged.
+
+Duplicate drop
+~~~~~~~~~~~~~~
+
+After the change a record with bit 225 set is merged like any other record.
+It is popped in merge order, spends an output credit and passes the payload
+stages, but the output register stage drops it: ``out_valid`` stays low in the
+cycle in which the record would have left the port. Dropping a record changes
+nothing for the records around it.
+
+A dropped record has already spent an output credit, and the top will never
+return it. The partition therefore returns that credit to its own credit
+counter in the drop cycle, so that it can be spent from the next cycle on. In
+a cycle with both a dropped record and ``out_credit`` the counter rises by two.
+
+When the partition's final record is dropped, no record of that partition
+carries bit 224 in this merge. ``stat_done`` still pulses in the cycle after
+the one in which the final record would have left the port, and the top ends
+the partition's part on it as before.
+
+``stat_word[15:0]`` counts the records output in the current merge and
+``stat_word[31:16]`` counts the records dropped. Both are cleared by
+``cfg_start`` and wrap modulo 2^16. The register block shows both halves in
+``PARTn_STATUS``.
+
+At egress an aggregate covers only the records that were not dropped. A key
+whose records are all dropped gives no aggregate, and a merge in which every
+record is dropped completes without an egress record, as one with an empty
+mask does. Since dropped records never reach the top, bit 225 of every
+aggregate is 0. The throughput figures are measured on a workload without
+duplicates, because a dropped record uses a pop slot and is not merged.

@@ -108,6 +108,9 @@ Known weaknesses
   (scripts/reset_xcheck) cover them on netlists.
 * The latency bounds of five and six cycles are visible only inside the
   design and are checked by its own assertions.
+* The partition's assertions hold from the first reset that reaches the
+  partition, so the few cycles after power-up, before ``part_rst_n`` and the
+  partition's reset register have passed the reset on, are not judged.
 * The link partner sends in one fixed order across senders, so merges of
   several senders with runs longer than 16 records can stall the bench's own
   partner; such runs are used only with a single sender.
