@@ -43,9 +43,9 @@
       "+test=fabric_reset +seed=1",
       "+test=both_reset +seed=1",
       "+test=reset_sweep +seed=1",
-      "+test=reset_sweep +seed=2",
       "+test=credits +seed=1",
-      "+test=registers +seed=1"
+      "+test=registers +seed=1",
+      "+test=duplicates +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,26 +8,33 @@ Chip integration sees only the top's ports, its abstract and its timing views.
 Hand-off views
 --------------
 
+``make handoff`` gathers every view in build/handoff/, one folder for each
+level and one for the late change, with an MD5SUMS list.
+
 ================================ ===============================================
-View                             Where it is built
+View                             Contents
 ================================ ===============================================
-GDS, both levels                 ``make layouts``: build/agg_partition/final/
-                                 and build/agg_combiner/final/. The top's GDS
-                                 holds the partition's.
-DEF and netlist, both levels     the same folders
-LEF abstract and Liberty of the  ``make agg_partition-views``: slow, typical and
-partition                        fast, one corner a session
-SPEF, both levels                the sign-off runs' extraction
-                                 (build/signoff/NAME/parasitics/)
-SDC by mode                      constraints/agg_partition/ and
-                                 constraints/agg_combiner/ (``func``,
-                                 ``shift``, ``capture``)
-Port budgets and pin order       the specification's partition port budgets
-                                 and flow/pin_order.tcl
+GDS, DEF and database            the routed layout of each level; the top's GDS
+                                 holds the partition's
+Netlist                          the final Verilog netlist with scan chains
+LEF abstract                     one for the partition (both mirror images) and
+                                 one for the top
+Liberty                          slow, typical and fast for each level, each
+                                 written in a session of its own from
+                                 constraints without port drivers and loads
+SPEF                             the router's extraction of each level
+SDC by mode                      ``func``, ``shift`` and ``capture`` for each
+                                 level, with the partition's port budgets
+Pin order                        flow/pin_order.tcl, read by both levels
+Late change                      eco/: the RTL patch, the changed partition
+                                 (GDS, DEF, database, netlist, SPEF, Liberty;
+                                 the abstract is the frozen one) and the top's
+                                 GDS with it
 ================================ ===============================================
 
-The top's own LEF abstract and Liberty view are not built yet. Timing through
-the SRAMs rests on a typical-only view and is an estimate.
+Timing through the SRAMs rests on a typical-only view and is an estimate. The
+partition's port budgets are given in the specification's partition port
+budgets table.
 
 Clocks and resets
 -----------------
@@ -63,6 +70,11 @@ stays 1 until the merge is over. One further start may be written while a
 merge runs; it waits for the running merge. The error counters and partition
 status words are read from a snapshot that is at most 64 core cycles plus
 8 fabric cycles old.
+
+With the late change, records that the receive engine marks as duplicates
+(bit 225) are dropped inside the partitions, and bits 31:16 of each
+``PARTn_STATUS`` count them for the current merge. Ports, timing and the
+software sequence are unchanged.
 
 Test
 ----

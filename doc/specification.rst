@@ -494,14 +494,16 @@ Duplicate drop
 
 After the change a record with bit 225 set is merged like any other record.
 It is popped in merge order, spends an output credit and passes the payload
-stages, but the output register stage drops it: ``out_valid`` stays low in the
-cycle in which the record would have left the port. Dropping a record changes
-nothing for the records around it.
+stages, but it is dropped on its way into the output register: ``out_valid``
+stays low in the cycle in which the record would have left the port (D+4).
+Dropping a record changes nothing for the records around it.
 
 A dropped record has already spent an output credit, and the top will never
 return it. The partition therefore returns that credit to its own credit
-counter in the drop cycle, so that it can be spent from the next cycle on. In
-a cycle with both a dropped record and ``out_credit`` the counter rises by two.
+counter in the drop cycle (D+3, in which the record stands in the pipeline
+register ahead of the output register), so that it can be spent from D+4 on.
+In a cycle with both a dropped record and ``out_credit`` the counter rises by
+two.
 
 When the partition's final record is dropped, no record of that partition
 carries bit 224 in this merge. ``stat_done`` still pulses in the cycle after

@@ -114,7 +114,46 @@ Known weaknesses
 * The link partner sends in one fixed order across senders, so merges of
   several senders with runs longer than 16 records can stall the bench's own
   partner; such runs are used only with a single sender.
-* The random payloads set the duplicate flag (bit 225) on about half the
-  records, so the late change needs a patch of the bench that adds the drop
-  to the model.
+* In the frozen bench the random payloads set the duplicate flag (bit 225)
+  on about half the records, which the frozen design carries unchanged. The
+  late change's bench patch changes this (below).
 * Only ``LEAVES`` = 16 is simulated.
+
+Late change
+-----------
+
+The late change is tested by the same bench with a patch (eco/bench.patch),
+applied with the RTL patch to a copy of the sources by ``make eco``. The model
+drops every record with bit 225 set at its partition's output, and counts the
+drops of each partition for ``stat_word[31:16]``.
+
+* A quarter of the random records carry the flag in every run but
+  ``workload``, which sends none, so that its throughput figures and window
+  are those of the frozen bench. Every aggregate must have bit 225 at 0, both
+  halves of every partition status word are compared, and the credit of a
+  dropped record must come back within 72 cycles of the next aggregate leaving.
+* ``duplicates`` is a new run (3.5 s): a partition dropping 16 records in a
+  row with one output credit left, the last of them its final record; 12
+  drops between kept records that fill the top's buffer; keys dropped whole
+  beside equal keys kept in other partitions; a partition that drops every
+  record; whole merges dropped, one of them waiting behind a stalled merge;
+  24 random merges with 75% duplicates; and 65,540 drops in one merge, so that
+  the drop count wraps to 4. Against the frozen RTL it fails at cycle 546.
+* The two ``reset_sweep`` runs became one that sweeps both clock phases,
+  since the sign-off command takes at most 12 runs.
+* ``equal_keys`` and ``key_extremes`` keep their hand-written records free of
+  the flag, so that they still check the sums they were written for.
+
+With the patch the top's bench, goals (1000 and 1000), coverage (lines 507 of
+507, branches 187 of 188) and mutants (28 of 30, control 20 of 20) pass, and
+so do the partition's mutants (28 of 30, control 19 of 20); the survivors of
+the default draw are the five above. Further draws on the partition (seeds 2
+to 8) caught every mutant in the drop counter, the drop decision, the credit
+counter and the end-of-part pulse, but three in their reset values survived:
+the reset value of ``stat_done_q`` or of ``stat_final_q`` inverted, and
+``out_valid_q`` without its reset. They act only while the partition is held
+in reset and in the cycles before a start can reach it, which the ports do
+not show. No mutant was drawn that removes the credit return itself; a
+missing or doubled return would hang or overfill the ``duplicate_credits``
+case, which is argued here and not shown by a mutant.
+

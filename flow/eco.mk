@@ -139,3 +139,10 @@ $(ECO_TOP)/final/agg_combiner.def: $(ECO_FROZEN_TOP)
 	cp $< $@
 
 eco-top: $(ECO_TOP)/final/agg_combiner.gds $(ECO_TOP)/final/agg_combiner.def
+
+# picture of the changed partition, changed cells highlighted
+$(ECO_PARTITION)/changed.png: $(ECO_PARTITION)/final/agg_partition.def $(PARTITION)/final/agg_partition.def flow/eco/picture.tcl
+	scripts/changed_cells $(PARTITION)/final/agg_partition.def $< > $(ECO_PARTITION)/changed.txt
+	PICTURE_DEF=$< PICTURE_CELLS=$(ECO_PARTITION)/changed.txt PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/eco/picture.tcl > $(ECO_PARTITION)/picture.log 2>&1 \
+	  || (tail -20 $(ECO_PARTITION)/picture.log; exit 1)

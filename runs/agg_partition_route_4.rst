@@ -57,6 +57,11 @@ supplies hidden. Detailed routing closed after nine rounds (3,402 faults in
 the first). Fill placed 12,663 cells and kept the 280 taps. check_antennas
 found nothing, as ASAP7 has no antenna rules.
 
+agg_partition_route_4_congestion.png is the congestion map of the final
+global route, drawn from its report: eight gcell edges at or next to full
+use, all in the west half of the logic band, and detailed routing closed
+with no fault there.
+
 What is left open
 -----------------
 
