@@ -15,7 +15,9 @@ level and one for the late change, with an MD5SUMS list.
 View                             Contents
 ================================ ===============================================
 GDS, DEF and database            the routed layout of each level; the top's GDS
-                                 holds the partition's
+                                 holds the partition's, and the database is in
+                                 the router's own format, so that other tools
+                                 take the DEF
 Netlist                          the final Verilog netlist with scan chains
 LEF abstract                     one for the partition (both mirror images) and
                                  one for the top

@@ -26,18 +26,21 @@ handoff: agg_partition-final agg_partition-views agg_combiner-final eco \
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/agg_partition $(HANDOFF)/agg_combiner $(HANDOFF)/eco/agg_partition $(HANDOFF)/eco/agg_combiner
 	cp $(PARTITION)/final/agg_partition.gds $(PARTITION)/final/agg_partition.def $(PARTITION)/final/agg_partition.v \
-	  $(PARTITION_RESULTS)/6_final.odb $(PARTITION)/views/agg_partition.lef $(PARTITION)/views/agg_partition_*.lib \
+	  $(PARTITION)/views/agg_partition.lef $(PARTITION)/views/agg_partition_*.lib \
 	  flow/pin_order.tcl $(HANDOFF)/agg_partition
 	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/agg_partition/agg_partition.spef
+	cp $(PARTITION_RESULTS)/6_final.odb $(HANDOFF)/agg_partition/agg_partition.odb
 	cp -r constraints/agg_partition $(HANDOFF)/agg_partition/constraints
 	cp $(TOP)/final/agg_combiner.gds $(TOP)/final/agg_combiner.def $(TOP)/final/agg_combiner.v \
-	  $(TOP_RESULTS)/6_final.odb $(TOP_VIEW_DIR)/agg_combiner.lef $(TOP_VIEW_DIR)/agg_combiner_*.lib $(HANDOFF)/agg_combiner
+	  $(TOP_VIEW_DIR)/agg_combiner.lef $(TOP_VIEW_DIR)/agg_combiner_*.lib $(HANDOFF)/agg_combiner
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/agg_combiner/agg_combiner.spef
+	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/agg_combiner/agg_combiner.odb
 	cp -r constraints/agg_combiner $(HANDOFF)/agg_combiner/constraints
 	cp $(ECO_PARTITION)/final/agg_partition.gds $(ECO_PARTITION)/final/agg_partition.def $(ECO_PARTITION)/final/agg_partition.v \
-	  $(ECO_RESULTS)/6_final.odb $(ECO_VIEWS)/agg_partition.lef $(ECO_VIEWS)/agg_partition_*.lib \
+	  $(ECO_VIEWS)/agg_partition.lef $(ECO_VIEWS)/agg_partition_*.lib \
 	  $(HANDOFF)/eco/agg_partition
 	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/eco/agg_partition/agg_partition.spef
+	cp $(ECO_RESULTS)/6_final.odb $(HANDOFF)/eco/agg_partition/agg_partition.odb
 	cp $(ECO_TOP)/final/agg_combiner.gds $(ECO_TOP)/final/agg_combiner.def $(HANDOFF)/eco/agg_combiner
 	cp eco/*.patch $(HANDOFF)/eco
 	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MD5SUMS
