@@ -34,18 +34,18 @@
     ],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=arrivals +seed=1",
-      "+test=directed +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=random +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=fabric_reset +seed=1",
-      "+test=both_reset +seed=1",
-      "+test=reset_sweep +seed=1",
-      "+test=credits +seed=1",
-      "+test=registers +seed=1",
-      "+test=duplicates +seed=1"
+      "+test=workload +seed=1 +cases=build/eco/src/tests/cases/",
+      "+test=arrivals +seed=1 +cases=build/eco/src/tests/cases/",
+      "+test=directed +seed=1 +cases=build/eco/src/tests/cases/",
+      "+test=backpressure +seed=1 +cases=build/eco/src/tests/cases/",
+      "+test=random +seed=1 +cases=build/eco/src/tests/cases/",
+      "+test=core_reset +seed=1 +cases=build/eco/src/tests/cases/",
+      "+test=fabric_reset +seed=1 +cases=build/eco/src/tests/cases/",
+      "+test=both_reset +seed=1 +cases=build/eco/src/tests/cases/",
+      "+test=reset_sweep +seed=1 +cases=build/eco/src/tests/cases/",
+      "+test=credits +seed=1 +cases=build/eco/src/tests/cases/",
+      "+test=registers +seed=1 +cases=build/eco/src/tests/cases/",
+      "+test=duplicates +seed=1 +cases=build/eco/src/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",
