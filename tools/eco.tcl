@@ -13,6 +13,17 @@ update_layout -top $::env(DESIGN_NAME) -setup_margin $::env(ECO_SETUP_MARGIN) \
   -repair_args [list -hold_margin $::env(HOLD_SLACK_MARGIN)] $::env(ECO_NETLIST)
 utl::report "eco: $start cells with fill before, [llength [[ord::get_db_block] getInsts]] without fill after"
 
+# port buffers on the outputs that the frozen layout tied
+global_route -start_incremental
+foreach name $::env(ECO_PORT_BUFFERS) {
+  set port_name [string map {[ _ ] {}} $name]
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [get_nets -of_objects [get_ports $name]] \
+    -buffer_name output_$port_name -net_name ${port_name}_inner
+}
+detailed_placement
+global_route -end_incremental
+utl::report "eco: [llength $::env(ECO_PORT_BUFFERS)] port buffers"
+
 report_worst_slack -max
 report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
