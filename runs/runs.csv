@@ -24,3 +24,5 @@ agg_combiner_route_2,agg_combiner,route,88.9,0.0,7.9,0 (global route),0 (detaile
 agg_combiner_route_3,agg_combiner,route,62.0,0.0,7.0,0 (global route),0 (detailed route),6597,runs/agg_combiner_route_3.rst
 agg_combiner_signoff_1,agg_combiner,sign-off,82.9,0.0,7.2,0 (global route),1276 (drc),6554,runs/agg_combiner_signoff_1.rst
 agg_combiner_signoff_2,agg_combiner,sign-off,82.9,0.0,7.2,0 (global route),1276 (drc; tool row),6554,runs/agg_combiner_signoff_2.rst
+agg_partition_eco_1,agg_partition_eco,sign-off,38.4,0.0,0.3,0 (detailed route),0 (drc),2932,runs/agg_partition_eco_1.rst
+agg_combiner_eco_1,agg_combiner_eco,sign-off,82.9,0.0,7.2,0 (detailed route),1276 (drc; tool row),6554,runs/agg_partition_eco_1.rst

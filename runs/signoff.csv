@@ -15,6 +15,22 @@ agg_combiner,setup_slack_ns,0.082943
 agg_combiner,synth_cells,26932
 agg_combiner,timed_endpoints,87407
 agg_combiner,wire_length_um,348018
+agg_combiner_eco,bench_cycles,4340
+agg_combiner_eco,bench_ingress_per_kcycle,1000
+agg_combiner_eco,bench_merge_per_kcycle,1000
+agg_combiner_eco,cell_area_um2,6553.61
+agg_combiner_eco,core_area_um2,8224.68
+agg_combiner_eco,die_area_um2,42613.6
+agg_combiner_eco,excepted_endpoints,1908
+agg_combiner_eco,exceptions,23
+agg_combiner_eco,hold_slack_ns,0.007195
+agg_combiner_eco,max_delays_ns,13.333
+agg_combiner_eco,period_ns,1.111
+agg_combiner_eco,power_mw,277.811
+agg_combiner_eco,setup_slack_ns,0.082943
+agg_combiner_eco,synth_cells,26932
+agg_combiner_eco,timed_endpoints,87407
+agg_combiner_eco,wire_length_um,348018
 agg_partition,bench_cycles,4340
 agg_partition,bench_ingress_per_kcycle,1000
 agg_partition,bench_merge_per_kcycle,1000
@@ -30,3 +46,19 @@ agg_partition,setup_slack_ns,0.033312
 agg_partition,synth_cells,15909
 agg_partition,timed_endpoints,27411
 agg_partition,wire_length_um,146032
+agg_partition_eco,bench_cycles,4340
+agg_partition_eco,bench_ingress_per_kcycle,1000
+agg_partition_eco,bench_merge_per_kcycle,1000
+agg_partition_eco,cell_area_um2,2931.82
+agg_partition_eco,core_area_um2,3748.43
+agg_partition_eco,die_area_um2,7630.08
+agg_partition_eco,eco_cells_changed_pct,1.58343
+agg_partition_eco,excepted_endpoints,0
+agg_partition_eco,exceptions,6
+agg_partition_eco,hold_slack_ns,0.000282
+agg_partition_eco,period_ns,1.111
+agg_partition_eco,power_mw,67.1433
+agg_partition_eco,setup_slack_ns,0.038443
+agg_partition_eco,synth_cells,16013
+agg_partition_eco,timed_endpoints,27561
+agg_partition_eco,wire_length_um,147122

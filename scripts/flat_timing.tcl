@@ -58,6 +58,10 @@ proc loaded {names} {
     set name [string trim $name]
     set pin [get_pins -quiet $name]
     set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+    # an output pin left open drives nothing
+    if {$pin ne "" && $net eq ""} {
+      continue
+    }
     if {$net eq ""
         || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
         || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {

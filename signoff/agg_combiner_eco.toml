@@ -14,10 +14,9 @@ synth = "build/agg_combiner/synth/agg_combiner.v"
 def = "build/eco/agg_combiner/final/agg_combiner.def"
 gds = "build/eco/agg_combiner/final/agg_combiner.gds"
 
-# The top is the frozen one, with the changed partition's GDS merged in.
-[frozen]
-start = "build/agg_combiner/final/agg_combiner.def"
-keep = ["netlist", "placement", "pins", "pin_order", "outline"]
+# The top's DEF is a copy of the frozen top's, so the command has nothing to
+# compare under [frozen]. Only its GDS is merged again with the changed
+# partition's.
 
 # test ports: static or idle in mission mode, and timed against the tester's
 # budget at 100 MHz in the test modes

@@ -15,8 +15,16 @@ sign-off command judges inside the register files of the partitions, where it
 draws none of their pins; it is listed in `signoff/pending` as a fault of the
 command, and `scripts/nested_pin_markers` stands in for it. The RTL is frozen
 at commit 38c3ead, with the partition pin order (`flow/pin_order.tcl`) and the
-top's 104-bit scan ports. The late change (duplicate drop) is built as an ECO on
-the frozen layout; its sign-off runs are not yet complete.
+top's 104-bit scan ports. The late change (duplicate drop) is an ECO on the frozen routed partition:
+1.58% of its cells changed, outline, pins and macros unmoved. Its partition
+passes sign-off, and its top is open on the same DRC row alone
+(runs/agg_partition_eco_1.rst).
+
+`make signoff` from a clean checkout of commit 8a156ed rebuilt both levels to
+GDS and gave the same verdicts (partition PASS, top OPEN on the DRC row, its
+figures within 2% of the record), with every check across the levels
+passing. Its late-change steps were stopped, since that commit did not yet
+hold the bench patch; they were run one at a time afterwards.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -36,7 +44,8 @@ the frozen layout; its sign-off runs are not yet complete.
 | Static IR drop, both levels | 3% | VDD 1.90%, VSS 2.60% | `make ir-sum`, runs/agg_combiner_signoff_2.rst | 35491de |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/agg_combiner_signoff_2.rst | 35491de |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, drc open on a 'tool:' row | runs/agg_combiner_signoff_2.rst | 35491de |
-| Late change (ECO) signed off at both levels | SIGNOFF PASS | flow built, sign-off runs not complete | | |
+| Late change: cells changed or moved | < 5% | 1.58% (121 added, 20 removed, 10 resized, 148 moved of 18,883) | runs/agg_partition_eco_1.rst | effe242 |
+| Late change signed off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN, 28 passed, drc open on the 'tool:' row; flat +36.4 / +3.3 ps | runs/agg_partition_eco_1.rst | effe242 |
 
 The drop figures take the bump array of the specification (40 um for each
 rail, 16 um pads) and count each register file at the 8 mW that the sign-off
