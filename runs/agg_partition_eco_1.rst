@@ -5,15 +5,12 @@ The duplicate drop was made as an ECO on the frozen partition of commit
 35491de (the layout that agg_combiner_signoff_2 signed), by ``make eco``:
 the RTL patch in eco/ on a copy of the sources, synthesis of the changed
 partition (16,021 cells, 17 registers more), the frozen layout's 16 scan
-chains given to the new netlist, and the router's ``update_layout`` on the
-routed database, followed by the stock detailed route, fill, final report
-and GDS. The whole change took under half a minute.
-
-::
-
-  [INFO ECO-0020] Of 17987 inputs of registers, blocks and output ports 87 get another signal. 40 gates of the new netlist come ...
-  [INFO ECO-0023] Of 19346 cells 20 go and 105 come; 10 pins of cells that stay change nets; 135 nets have other pins.
-  [INFO ECO-0033] 19182 of 19346 cells keep their places, 19215 of 19593 nets their wires, and 379 nets go on from parts of theirs.
+chains given to the new netlist, and the router's update step on the
+routed database (tools/eco.tcl), followed by the stock detailed route, fill,
+final report and GDS. The whole change took under half a minute. The router
+kept 19,182 of the 19,346 cells without fill in their places and 19,215 of
+19,593 nets with their wires; 105 cells came and 20 went. The router's own
+messages are kept in tools/eco_log.rst.
 
 Detailed routing closed in five rounds with no fault. The 17 new flops (the
 drop count and the end-of-part flag) joined chain 14 behind the status
