@@ -114,3 +114,18 @@ Open
 * The partition's worst hold at SS is +0.3 ps on a scan input's budget; flat
   timing gives that input +19.9 ps at the slow corner.
 
+Clean checkout
+--------------
+
+``make signoff`` from a clean checkout of commit c8b2de5 rebuilt the frozen
+design and the late change to GDS and ran every step::
+
+  SIGNOFF PASS agg_partition: 28 passed; ...
+  SIGNOFF OPEN agg_combiner (not signed off): 29 passed; open: drc; ...
+  SIGNOFF PASS agg_partition_eco: 30 passed; ...
+  SIGNOFF OPEN agg_combiner_eco (not signed off): 29 passed; open: drc; ...
+  signoff steps: 17 passed, 0 failed
+
+Every figure came out within 2% of the record, and flat timing gave the
+figures above.
+

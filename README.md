@@ -20,11 +20,12 @@ top's 104-bit scan ports. The late change (duplicate drop) is an ECO on the froz
 passes sign-off, and its top is open on the same DRC row alone
 (runs/agg_partition_eco_1.rst).
 
-`make signoff` from a clean checkout of commit 8a156ed rebuilt both levels to
-GDS and gave the same verdicts (partition PASS, top OPEN on the DRC row, its
-figures within 2% of the record), with every check across the levels
-passing. Its late-change steps were stopped, since that commit did not yet
-hold the bench patch; they were run one at a time afterwards.
+`make signoff` from a clean checkout of commit c8b2de5 rebuilt both levels and
+the late change to GDS and closed with "signoff steps: 17 passed, 0 failed":
+partition PASS (28 checks), top OPEN on the DRC row (29 passed), late-change
+partition PASS (30), late-change top OPEN on the same row (29 passed), and
+every check across the levels passing for both (flat timing +32.6 / +3.3 ps
+and +36.4 / +3.3 ps in every mode and corner).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
