@@ -17,7 +17,7 @@ KIT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_LEF)/fakeregfile_128x64.lef
 
-.PHONY: help bench reset-xcheck agg_partition-scan-shift agg_combiner-scan-shift flat-timing ir-sum agg_combiner-drc-markers signoff \
+.PHONY: help bench reset-xcheck agg_partition-scan-shift agg_combiner-scan-shift flat-timing ir-sum agg_combiner-drc-markers eco-macros-unmoved signoff \
   agg_partition-placed-check agg_partition-check agg_partition-early agg_combiner-early-synth ci
 
 help:
@@ -42,6 +42,7 @@ help:
 	@echo "vt-share                    SLVT share of both final layouts"
 	@echo "agg_combiner-drc-markers    the top's M4.W.3 markers held to the register files' pins"
 	@echo "ir-sum                      static drop of both levels against the whole budget"
+	@echo "eco-macros-unmoved          the late change's register files where the frozen partition has them"
 	@echo "eco                         the late change on the frozen partition, and the top around it"
 	@echo "handoff                     hand-off views of both levels and of the late change"
 	@echo "layouts                     both levels from the sources to GDS, partition first, then the late change"
@@ -100,6 +101,10 @@ MARKER_DEFS ?= build/agg_combiner/final/agg_combiner.def build/agg_partition/fin
 agg_combiner-drc-markers:
 	scripts/nested_pin_markers $(SIGNOFF_TOP)/drc/violations.txt $(MARKER_DEFS) $(PLATFORM_LEF)/fakeregfile_128x64.lef
 
+# The late change keeps the frozen partition's register files where they are.
+eco-macros-unmoved:
+	scripts/macros_unmoved fakeregfile_128x64 $(PARTITION)/final/agg_partition.def $(ECO_PARTITION)/final/agg_partition.def
+
 # The drops of the two levels add, and their sum is held to the whole budget.
 ir-sum:
 	scripts/ir_sum --limit 3.0 $(SIGNOFF_TOP)/report.json $(SIGNOFF_PARTITION)/report.json
@@ -145,6 +150,7 @@ ECO_SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signo
   "$(MAKE) --no-print-directory agg_combiner-scan-shift TOP_SCAN_NETLIST=$(SIGNOFF_ECO_TOP)/layout/final.v PARTITION_SCAN_NETLIST=$(SIGNOFF_ECO_PARTITION)/layout/final.v SCAN_CHECK_DIR=build/checks/agg_combiner-scan-shift-eco" \
   "$(MAKE) --no-print-directory agg_combiner-drc-markers $(ECO_CHECKS) MARKER_DEFS='$(ECO_TOP)/final/agg_combiner.def $(ECO_PARTITION)/final/agg_partition.def'" \
   "$(MAKE) --no-print-directory ir-sum $(ECO_CHECKS)" \
+  "$(MAKE) --no-print-directory eco-macros-unmoved" \
   "$(MAKE) --no-print-directory vt-share VT_DEFS='$(ECO_PARTITION)/final/agg_partition.def $(ECO_TOP)/final/agg_combiner.def'"
 
 # every layout from the sources, partition first, so that the top takes the

@@ -107,9 +107,12 @@ current RTL or layout. Runs are those of the top-level testbench
      - The late change returns the credit to the partition's own counter in
        the cycle of the drop, and the end of a partition is signalled by
        ``stat_done`` (see R9).
-     - late-change testbench run with more duplicates than output credits in
-       one partition, one of them final
-     - not built yet
+     - late-change testbench run ``duplicates`` (16 drops in a row with one
+       output credit left, the last of them final, and 65,540 drops in one
+       merge), in the sign-off of the late change's partition and top
+       (runs/agg_partition_eco_1.rst: partition SIGNOFF PASS, top open only
+       on the DRC row of the sign-off command)
+     - covered for the late change
    * - R9
      - The late change could not end a partition whose final record is a
        dropped duplicate: the top ended a partition only on a record with bit
@@ -119,8 +122,8 @@ current RTL or layout. Runs are those of the top-level testbench
        and the top ends a partition on it once its buffer is empty.
      - ``directed`` cases ``idle_partitions`` and ``empty_mask``; every
        merge of every run must end
-     - covered for the frozen design; the dropped final record itself is
-       tested with the late change
+     - covered; the dropped final record is tested by the late change's
+       ``duplicates`` run (see R8)
    * - R10
      - The ``last`` bit was only in lane 3 and arrived two cycles after the
        pop, so a sender's next run, already in its ring, could be popped
