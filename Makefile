@@ -40,6 +40,7 @@ help:
 	@echo "flat-timing                 timing across both levels with extracted parasitics"
 	@echo "agg_combiner-bumps          supply feed points of the top from its final layout"
 	@echo "vt-share                    SLVT share of both final layouts"
+	@echo "agg_combiner-overview       picture of the whole routed die for the README"
 	@echo "agg_combiner-drc-markers    the top's M4.W.3 markers held to the register files' pins"
 	@echo "ir-sum                      static drop of both levels against the whole budget"
 	@echo "eco-macros-unmoved          the late change's register files where the frozen partition has them"

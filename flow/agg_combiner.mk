@@ -141,6 +141,20 @@ $(TOP)/routed.png: $(TOP)/final/agg_combiner.def flow/agg_combiner/picture.tcl
 	  openroad -exit flow/agg_combiner/picture.tcl > $(TOP)/picture.log 2>&1 \
 	  || (tail -20 $(TOP)/picture.log; exit 1)
 
+# The README's picture of the whole routed die. The PNG in runs/ is generated
+# by this rule and committed with the script.
+OVERVIEW_TOP_DEF ?= $(TOP)/final/agg_combiner.def
+OVERVIEW_PARTITION_DEF ?= $(PARTITION)/final/agg_partition.def
+
+.PHONY: agg_combiner-overview
+agg_combiner-overview: runs/agg_combiner_overview.png
+
+runs/agg_combiner_overview.png: $(OVERVIEW_TOP_DEF) $(OVERVIEW_PARTITION_DEF) flow/agg_combiner/overview.py
+	mkdir -p $(TOP)
+	klayout -zz -rd top_def=$(OVERVIEW_TOP_DEF) -rd partition_def=$(OVERVIEW_PARTITION_DEF) \
+	  -rd lefs='$(KIT_LEFS) $(TOP_PARTITION_LEF)' -rd target=$@ -r flow/agg_combiner/overview.py \
+	  > $(TOP)/overview.log 2>&1 || (tail -20 $(TOP)/overview.log; exit 1)
+
 # floorplan and scan targets of the placed top
 agg_combiner-check: $(TOP)/placed.def scripts/check_floorplan.tcl
 	CHECK_LEVEL=agg_combiner CHECK_DEF=$< CHECK_CONFIG='flow/agg_combiner/config.mk $(TOP_RESULTS)/outline.mk' \
