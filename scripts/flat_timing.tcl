@@ -1,7 +1,4 @@
-proc fail {message} {
-  puts "flat_timing: FAIL: $message"
-  exit 1
-}
+source [file join [file dirname [info script]] timing_procs.tcl]
 
 foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_LIBS FLAT_TOP FLAT_TOP_NETLIST FLAT_TOP_SPEF
               FLAT_PARTITION FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF FLAT_INSTANCES FLAT_REPORT} {
@@ -45,38 +42,7 @@ foreach instance $instances {
   read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
 }
 
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found \d+ unannotated drivers\.(.*)Found \d+ partially unannotated drivers\.(.*)$} $text -> whole partly]} {
-  fail "unparsed annotation report: $text"
-}
-
-# Drivers of nets without loads (unused inputs) need no parasitics. A port's
-# net is found by its name, because sta takes no port in get_nets -of_objects.
-proc loaded {names} {
-  set found {}
-  foreach name [split [string trim $names] "\n"] {
-    set name [string trim $name]
-    set pin [get_pins -quiet $name]
-    set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
-    # an output pin left open drives nothing
-    if {$pin ne "" && $net eq ""} {
-      continue
-    }
-    if {$net eq ""
-        || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-      lappend found $name
-    }
-  }
-  return $found
-}
-set whole [loaded $whole]
-set partly [loaded $partly]
-if {[llength $whole] || [llength $partly]} {
-  puts "without parasitics: [lrange $whole 0 19]"
-  puts "partly annotated: [lrange $partly 0 19]"
-  fail "[llength $whole] loaded nets without parasitics and [llength $partly] partly annotated"
-}
+check_annotation
 
 # The port budgets in the constraints count from the mean arrival of the
 # built clock tree, which the constraints measure only once told it is built.
@@ -126,6 +92,41 @@ foreach {check delay} {setup max hold min} {
   }
   lassign $worst slack endpoint
   puts [format "flat_timing: %s %s boundary %s: worst slack %.1f ps at %s" $mode $corner $check $slack $endpoint]
+}
+
+# clock arrival by group
+# Partition groups are formed only for the clocks that the partition's own
+# constraints define. A failure here gets a line of its own and leaves the
+# timing verdict below as it is.
+if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) ne ""} {
+  set status [catch {
+    set sinks [clock_sinks $instances $::env(FLAT_MACRO)]
+    foreach clock $::env(FLAT_CLOCKS) {
+      set groups [list top/registers [dict get $sinks "" registers]]
+      if {[llength [dict get $sinks "" macros]]} {
+        lappend groups top/macros [dict get $sinks "" macros]
+      }
+      if {$clock in $::env(FLAT_PARTITION_CLOCKS)} {
+        foreach instance $instances {
+          set entry [get_pins -of_objects [get_cells $instance] -filter "direction == input"]
+          lappend groups $instance/clock_pin $entry \
+            $instance/registers [dict get $sinks $instance registers] \
+            $instance/macros [dict get $sinks $instance macros]
+        }
+      }
+      set all {}
+      dict for {prefix sink} $sinks {
+        lappend all {*}[dict get $sink registers] {*}[dict get $sink macros]
+      }
+      lappend groups all $all
+      report_clock_groups $::env(FLAT_TOP) $corner $clock $groups
+    }
+  } message]
+  if {$status} {
+    puts "flat_timing: clocks $mode $corner: FAIL: $message"
+  } else {
+    puts "flat_timing: clocks $mode $corner: PASS"
+  }
 }
 
 if {$failed} {
