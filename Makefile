@@ -37,7 +37,7 @@ help:
 	@echo "reset-xcheck                four-state check of the control outputs after reset"
 	@echo "agg_partition-scan-shift    scan flush through every partition chain"
 	@echo "agg_combiner-scan-shift     scan flush through every chain of the top"
-	@echo "flat-timing                 timing across both levels with extracted parasitics"
+	@echo "flat-timing                 timing across both levels with extracted parasitics, and clock arrival by group"
 	@echo "agg_combiner-bumps          supply feed points of the top from its final layout"
 	@echo "vt-share                    SLVT share of both final layouts"
 	@echo "agg_combiner-overview       picture of the whole routed die for the README"
