@@ -52,6 +52,84 @@ may release its side up to 16 cycles after the combiner, and must count
 credits from the 16th ``core_clk`` edge after the reset rises at the
 combiner's pin.
 
+Clock insertion delay and skew
+------------------------------
+
+The tables give the arrival of each clock's rising edge at the clock pins of
+the registers and of the register files (``rclk`` and ``wclk``) in mission
+mode. The top contains no register file of its own, so the top's groups hold
+registers only. Each figure is timed with the propagated clock through the
+routed netlists and the extracted parasitics of the level, at SS and FF, under
+the ``func`` constraints. The clock has a source latency of 0 and arrives at
+the port at time 0. The port is not ideal, because the constraints drive every
+input through a buffer (BUFx2_ASAP7_75t_R at the top, BUFx4_ASAP7_75t_L at the
+partition), and that buffer's delay is in every figure. On ``core_clk`` it is
+10 ps at SS and 5 ps at FF at both levels, and on ``fab_clk`` 27 ps at SS and
+11 ps at FF.
+
+The least arrival is the earliest one of the group, timed with early delays
+and the 0.95 derate, and the greatest is the latest one, timed with late
+delays and the 1.05 derate. The skew is greatest minus least, so it holds this
+early-late spread as well as the imbalance of the tree. The rows of a
+partition clock pin, a single pin each, show the size of that spread.
+
+The top's figures come from the timing of both levels together, so a
+partition's groups count from the top's ``core_clk`` port through the top's
+tree to the partition pin and on through the partition's own tree. ``fab_clk``
+reaches only the top's registers.
+
+========================= ======= ======== ========= ====== ======== ========= ======
+\                         \       SS                        FF
+------------------------- ------- ------------------------- -------------------------
+Top, ``core_clk``         Pins    Least    Greatest  Skew   Least    Greatest  Skew
+========================= ======= ======== ========= ====== ======== ========= ======
+top registers             11,486  276.3    354.0     77.6   149.7    199.1     49.4
+u_part0 clock pin         1       115.2    135.2     19.9   64.4     75.0      10.6
+u_part0 registers         4,083   263.1    345.5     82.4   149.9    201.1     51.1
+u_part0 register files    16      289.2    350.2     61.0   167.2    207.6     40.5
+u_part1 clock pin         1       115.3    135.2     19.9   64.4     75.0      10.6
+u_part1 registers         4,083   262.7    345.1     82.3   149.6    200.7     51.1
+u_part1 register files    16      288.9    349.8     60.9   166.9    207.2     40.4
+u_part2 clock pin         1       109.1    127.7     18.6   58.3     67.6      9.4
+u_part2 registers         4,083   256.9    337.9     81.0   143.7    193.6     49.8
+u_part2 register files    16      283.0    342.6     59.6   161.0    200.1     39.2
+u_part3 clock pin         1       109.1    127.7     18.6   58.3     67.7      9.4
+u_part3 registers         4,083   256.6    337.6     81.0   143.5    193.3     49.8
+u_part3 register files    16      282.7    342.3     59.6   160.8    199.9     39.1
+all                       27,882  256.6    354.0     97.4   143.5    207.6     64.1
+========================= ======= ======== ========= ====== ======== ========= ======
+
+========================= ======= ======== ========= ====== ======== ========= ======
+\                         \       SS                        FF
+------------------------- ------- ------------------------- -------------------------
+Top, ``fab_clk``          Pins    Least    Greatest  Skew   Least    Greatest  Skew
+========================= ======= ======== ========= ====== ======== ========= ======
+top registers (all)       298     120.0    144.2     24.2   62.0     75.5      13.5
+========================= ======= ======== ========= ====== ======== ========= ======
+
+The partition's own figures are timed on the partition alone under its own
+``func`` constraints, and count from its ``core_clk`` pin. They hold for every
+placement, which all share one layout.
+
+========================= ======= ======== ========= ====== ======== ========= ======
+\                         \       SS                        FF
+------------------------- ------- ------------------------- -------------------------
+Partition, ``core_clk``   Pins    Least    Greatest  Skew   Least    Greatest  Skew
+========================= ======= ======== ========= ====== ======== ========= ======
+registers                 4,083   152.7    216.6     63.8   85.3     125.9     40.6
+register files            16      178.9    221.3     42.4   102.5    132.5     29.9
+all                       4,099   152.7    221.3     68.5   85.3     132.5     47.2
+========================= ======= ======== ========= ====== ======== ========= ======
+
+All times are in ps. The figures were read by ``make flat-timing`` with
+``FLAT_TOP`` and ``FLAT_PARTITION`` set to the sign-off outputs of a clean
+build of commit c8b2de5 and ``CHECK_THREADS=3``. Later commits build the same
+layouts. The run writes one line for each group to ``clock_arrival.txt`` in
+its output folder, and the tables are taken from that file. It fails when a
+group has no pin, when a register or register file is reached by no clock or
+by an inverted one, and when an arrival can't be read. The late change adds
+17 registers to each partition and leaves these figures within 3 ps.
+
 Link partner
 ------------
 
