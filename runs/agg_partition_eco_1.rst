@@ -65,9 +65,98 @@ Three runs led there.
 The worst hold of the partition is now a scan input's port budget at SS:
 +0.3 ps from ``scan_in[7]`` through its port buffer to the first flop of
 chain 7, where the frozen run's worst at SS was +6.7 ps (``ing_data[171]``).
-Neither that buffer nor that flop is among the changed cells, and the cause
-was not traced. At FF the worst hold is the frozen one, +3.3 ps. The margin
-is small but met; flat timing judges the real drive from the top.
+Neither that buffer nor that flop is among the changed cells. The loss is in
+the flop's clock, as the next section shows. At FF the worst hold is the
+frozen one, +3.3 ps. The margin is small but met; flat timing judges the real
+drive from the top.
+
+Hold at the first flop of chain 7
+---------------------------------
+
+The change hung 14 of its 17 new flops (``stat_drop_q[15:2]``) on the clock
+leaf ``clknet_leaf_60_core_clk``, which already clocked 23 flops at the pin
+edge, ``ing_data_q[110]`` among them. The leaf buffer (BUFx8) went from 23 to
+37 loads and from 13.1 to 22.6 fF, and its wire from 19.8 to 35.1 um. The clock
+at the flop now comes 9.9 ps later with a slew of 53 ps in place of 35, and the
+slower edge raises the flop's hold time by 5.0 ps. The data side is unchanged
+to within 0.6 ps, so the path lost 14.3 ps. The 6.4 ps of the summary compares
+two different paths, because the frozen worst (``ing_data[171]``, +6.7 ps) sits
+on another leaf and now has +7.5 ps.
+
+The stages below are from an OpenROAD session on each run's netlist and SS
+parasitics from sign-off, with the func constraints and the reference pin that
+they choose (the register nearest the mean clock arrival). Times are in ps at
+SS. Both slacks match those of sign-off.
+
+====================================== ============== ==============
+Stage of scan_in[7] to ing_data_q[110] Frozen         Late change
+====================================== ============== ==============
+Clock at the reference pin, early      169.37         169.89
+Input delay                            20.00          20.00
+Port wire                              1.08           1.11
+Hold buffer (hold2755, BUFx4)          36.04          36.05
+Port buffer (scan_in_7_buffer, BUFx2)  20.55          20.55
+Wires to SI                            0.07           0.07
+Data arrival at SI                     247.11         247.67
+Clock at the leaf buffer's input       151.62         152.10
+Leaf buffer delay                      56.31          64.94
+Leaf buffer load, fF                   13.1 (23 pins) 22.6 (37 pins)
+Leaf wire to the flop                  1.13           1.92
+Clock at the flop, late                209.06         218.96
+Clock slew at the flop                 35.0           53.1
+Uncertainty                            8.00           8.00
+Library hold time                      15.47          20.43
+Slack                                  +14.59         +0.28
+====================================== ============== ==============
+
+::
+
+  frozen       23   13.1390   34.8798   56.3057  207.9225 ^ clkbuf_leaf_60_core_clk/Y (BUFx8_ASAP7_75t_R)
+  late change  37   22.5981   52.8510   64.9379  217.0397 ^ clkbuf_leaf_60_core_clk/Y (BUFx8_ASAP7_75t_R)
+  frozen                             15.4676  232.5228   library hold time
+  late change                        20.4267  247.3891   library hold time
+
+The routes of ``scan_in[7]``, of the link to the port buffer and of the link to
+SI are the same in both DEFs, and neither buffer, the flop nor the leaf buffer
+moved. In the clock tree, only leaves 60, 61 and 62 gained pins, the 17 new
+flops. The trunk above the leaves kept its wires, and 14 gated leaves kept
+their pins but were routed again, none by more than 4 um. The one change in
+the data's parasitics is a coupling of 0.02 fF from ``scan_in[7]`` to the wire
+of the new port buffer of ``stat_word[30]``, worth 0.03 ps. The new cells
+placed near the path are no other cause.
+
+Every one of the 22 port inputs captured on that leaf lost 12.5 to 14.5 ps at
+SS, and 16 of them are now below 5 ps, where none was before. At TT the path
+lost 8.6 ps (+15.6 to +7.0) and at FF 5.3 ps (+14.7 to +9.4).
+
+The router's own timing saw it too. The update step ended with a worst hold of
+-1.10 ps, and the finished layout with +1.4 ps where the frozen one had +4.4 ps.
+Its log shows a setup repair alone, and the change step does not stop on a
+hold loss.
+
+The change step can avoid this without touching the frozen cells. After the
+update, the new flops' clock pins are moved to a leaf buffer of their own, the
+BUFx8 of the other leaves, driven from ``clknet_2_0__f_core_clk`` like leaf 60
+and placed among them, as the tree's post-step hook does for the register
+file clocks. It costs one cell. The frozen leaf then keeps its 23 loads, and
+only its rerouted wire differs. A lighter choice is to resize the leaf buffer.
+The same session gave these estimates on the late change's netlist, in ps,
+with the extracted wires kept (for the new leaf, the added 3.0 fF of wire as
+a lumped load):
+
+======================================= ========== ========== ==============
+Clock of the new flops                  scan_in[7] Worst hold New flops'
+                                                   at SS      clock, middle
+======================================= ========== ========== ==============
+On leaf 60, as built                    +0.28      +0.28      201 to 202
+On leaf 60, its buffer BUFx10           +9.91      +7.05      195 to 196
+On leaf 60, its buffer BUFx12f          +21.18     +5.67      186 to 187
+On a BUFx8 leaf of their own            +15.39     +7.48      185
+======================================= ========== ========== ==============
+
+The mean clock arrival is 188.4 ps, so every case keeps the new flops, which
+drive ports, within the 30 ps of the clocks check. Setup at SS stayed at
++38.4 ps in each. The late change was not rebuilt with either fix.
 
 Top
 ---
@@ -111,8 +200,9 @@ Open
 ----
 
 * The top's drc item, a fault of the command.
-* The partition's worst hold at SS is +0.3 ps on a scan input's budget; flat
-  timing gives that input +19.9 ps at the slow corner.
+* The partition's worst hold at SS is +0.3 ps on a scan input's budget, lost
+  to the load that the new flops put on clock leaf 60; flat timing gives that
+  input +19.9 ps at the slow corner. The change step has no fix for it yet.
 
 Clean checkout
 --------------
