@@ -437,10 +437,14 @@ partition clock pins and its own flops, balanced against the clock latency
 that the partition's timing view gives. Each partition builds its own tree
 from its pin. The macros' clock pins hang on the trunk of the register tree
 through a branch of their own, one buffer at the middle of the logic band's
-upper edge and one buffer per clock pin at the slot mouth, so that they are
-clocked ahead of the flops that feed them and their 50 ps hold needs fewer
-buffers. ``fab_clk``
-enters on the north edge and reaches only the register block.
+upper edge and one buffer per clock pin at the slot mouth. This keeps their
+load off the register tree and brings their edge close to that of the flops
+that feed them, though not ahead of it: in the partition's own timing at SS
+the register file clock pins see the edge 1 to 21 ps after those flops, so
+the macros' 50 ps hold is met with hold buffers on their inputs (the clock
+figures are in the integration notes, section Clock insertion delay and
+skew). ``fab_clk`` enters on the north edge and reaches only the register
+block.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
