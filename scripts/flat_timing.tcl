@@ -94,6 +94,33 @@ foreach {check delay} {setup max hold min} {
   puts [format "flat_timing: %s %s boundary %s: worst slack %.1f ps at %s" $mode $corner $check $slack $endpoint]
 }
 
+# worst slack at each interface's ports, against its budget in the constraints
+foreach {interface pattern} {ingress ing_* credit crd_* egress egr_* fabric ahb_*} {
+  foreach {check delay} {setup max hold min} {
+    set worst {}
+    foreach {side direction} {-from input -to output} {
+      set ports [get_ports -quiet $pattern -filter "direction == $direction"]
+      if {[llength $ports] == 0} {
+        continue
+      }
+      foreach path [find_timing_paths $side $ports -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+      }
+    }
+    if {$worst eq ""} {
+      puts "flat_timing: $mode $corner: no $check path at the $interface ports"
+      set failed 1
+      continue
+    }
+    lassign $worst slack startpoint endpoint
+    puts [format "flat_timing: %s %s ports %s %s: worst slack %.1f ps from %s to %s" \
+      $mode $corner $interface $check $slack $startpoint $endpoint]
+  }
+}
+
 # clock arrival by group
 # Partition groups are formed only for the clocks that the partition's own
 # constraints define. A failure here gets a line of its own and leaves the
