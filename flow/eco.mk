@@ -74,13 +74,15 @@ ECO_SETUP_MARGIN := 25
 # registers (0.366 ns against 0.32 at SS).
 ECO_PORT_BUFFERS := $(foreach bit,16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31,stat_word[$(bit)])
 
-$(ECO_RESULTS)/5_1_grt.odb: $(ECO_PARTITION)/scan.v $(ECO_FROZEN_PARTITION) tools/eco.tcl flow/agg_partition/route.tcl flow/eco.mk
+$(ECO_RESULTS)/5_1_grt.odb: $(ECO_PARTITION)/scan.v $(ECO_FROZEN_PARTITION) tools/eco.tcl flow/agg_partition/route.tcl \
+  flow/eco/clock_leaf.tcl flow/eco.mk
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_FROZEN_PARTITION) $(ECO_RESULTS)/frozen.odb
 	cp $(PARTITION_RESULTS)/6_final.sdc $(ECO_RESULTS)/frozen.sdc
 	$(eco_partition_flow) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_0_eco \
 	  ECO_NETLIST=$(abspath $(ECO_PARTITION)/scan.v) ECO_ROUTE_TCL=$(abspath flow/agg_partition/route.tcl) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PORT_BUFFERS='$(ECO_PORT_BUFFERS)' ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R \
+	  ECO_CLOCK_LEAF_TCL=$(abspath flow/eco/clock_leaf.tcl) ECO_FLOP_PATTERN='SDFH*' ECO_LEAF_CELL=BUFx8_ASAP7_75t_R \
 	  > $(ECO_PARTITION)/eco.log 2>&1 || (tail -20 $(ECO_PARTITION)/eco.log; exit 1)
 	grep -q "eco: .* after" $(ECO_PARTITION)/eco.log
 	test -f $@
