@@ -55,11 +55,19 @@ set failed 0
 close [open $report w]
 foreach {check delay} {setup max hold min} {
   set worst {}
+  set by_clock [dict create]
   foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < [lindex $worst 0]} {
       set worst [list $slack [get_full_name [get_property $path endpoint]]]
     }
+    set clock [get_full_name [get_property $path endpoint_clock]]
+    if {![dict exists $by_clock $clock] || $slack < [dict get $by_clock $clock]} {
+      dict set by_clock $clock $slack
+    }
+  }
+  dict for {clock slack} $by_clock {
+    puts [format "flat_timing: %s %s clock %s %s: worst slack %.1f ps" $mode $corner $clock $check $slack]
   }
   if {$worst eq ""} {
     puts "flat_timing: $mode $corner: no $check path"
