@@ -8,31 +8,47 @@ Chip integration sees only the top's ports, its abstract and its timing views.
 Hand-off views
 --------------
 
-``make handoff`` gathers every view in build/handoff/, one folder for each
-level and one for the late change, with an MD5SUMS list.
+``make handoff`` gathers every view in build/handoff/, with an MD5SUMS list.
+The folders agg_partition/ and agg_combiner/ hold the frozen design. The late
+change has its own folders under eco/, beside its RTL patch
+(agg_partition.patch) and bench patch (bench.patch).
 
 ================================ ===============================================
-View                             Contents
+File                             Contents
 ================================ ===============================================
-GDS, DEF and database            the routed layout of each level; the top's GDS
-                                 holds the partition's, and the database is in
-                                 the router's own format, so that other tools
-                                 take the DEF
-Netlist                          the final Verilog netlist with scan chains
-LEF abstract                     one for the partition (both mirror images) and
-                                 one for the top
-Liberty                          slow, typical and fast for each level, each
-                                 written in a session of its own from
-                                 constraints without port drivers and loads
-SPEF                             the router's extraction of each level
-SDC by mode                      ``func``, ``shift`` and ``capture`` for each
-                                 level, with the partition's port budgets
-Pin order                        flow/pin_order.tcl, read by both levels
-Late change                      eco/: the RTL patch, the changed partition
-                                 (GDS, DEF, database, netlist, SPEF, Liberty;
-                                 the abstract is the frozen one) and the top's
-                                 GDS with it
+NAME.gds                         routed layout; the top's holds the partition's
+NAME.def                         routed layout for other tools
+NAME.odb                         routed database in the router's own format
+NAME.v                           final netlist with the scan chains
+NAME.lef                         abstract; one partition abstract serves both
+                                 mirror images
+NAME_slow.lib, NAME_typical.lib, timing views at SS, TT and FF, each written
+NAME_fast.lib                    in a session of its own from constraints
+                                 without port drivers and loads
+NAME.spef                        the router's extraction
+constraints/func.sdc,            constraints by mode; they source the clock
+shift.sdc, capture.sdc           and budget files beside them
+constraints/boundary.sdc,        the partition's port budgets (drivers, loads,
+partition.sdc                    input and output delays)
+constraints/view.sdc             the constraints that the timing views are
+                                 written from
+constraints/flow.sdc             the constraints of the partition's layout flow
+pin_order.tcl                    the partition's pin order, fixed at RTL freeze
+                                 and read by both levels
 ================================ ===============================================
+
+In eco/agg_partition/ every file is the changed partition's, but the abstract
+and the pin order, which equal the frozen ones (``make eco`` compares the
+abstracts). In eco/agg_combiner/ the layout, netlist, SPEF, database and
+abstract are the frozen top's, its GDS is merged again with the changed
+partition, and its timing views are written around the changed partition's
+views, since the arcs through the partitions change.
+
+The top's I/O budgets are the input and output delays of
+constraints/func.sdc: 500 ps on ingress and ``egr_ready``, 445 ps on egress
+and credit outputs, and 1,000 ps on AHB-Lite. They count from the mean
+arrival of each clock at its registers, so the chip sees them net of the
+block's clock insertion delay (section Clock insertion delay and skew).
 
 Timing through the SRAMs rests on a typical-only view and is an estimate. The
 partition's port budgets are given in the specification's partition port

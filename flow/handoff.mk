@@ -63,6 +63,7 @@ handoff: agg_partition-final agg_partition-views agg_combiner-final eco \
 	cp $(ECO_TOP)/final/agg_combiner.gds $(ECO_TOP)/final/agg_combiner.def $(TOP)/final/agg_combiner.v \
 	  $(ECO_TOP_VIEW_DIR)/agg_combiner.lef $(ECO_TOP_VIEW_DIR)/agg_combiner_*.lib $(HANDOFF)/eco/agg_combiner
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/eco/agg_combiner/agg_combiner.spef
+	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/eco/agg_combiner/agg_combiner.odb
 	cp -r constraints/agg_combiner $(HANDOFF)/eco/agg_combiner/constraints
 	cp eco/*.patch $(HANDOFF)/eco
 	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MD5SUMS
