@@ -7,7 +7,10 @@ ASAP7 for a 900 MHz core clock as a top level, `agg_combiner`, around four
 placements of one hardened partition, `agg_partition`, each holding eight
 two-port SRAM macros (32 in all).
 
-![Routed top level with its four partitions](runs/agg_combiner_route_3.png)
+![The routed die: four partitions with their rows of eight register files, the spine between them, the 10 um channels and the pin fields](runs/agg_combiner_overview.png)
+
+The picture is drawn by `make agg_combiner-overview` from the routed DEFs
+(`flow/agg_combiner/overview.py`), with the power grid left out.
 
 **Status: not signed off.** The partition passes sign-off (`SIGNOFF PASS`).
 The top's whole sign-off run is open on one item only, a DRC rule that the
@@ -15,38 +18,45 @@ sign-off command judges inside the register files of the partitions, where it
 draws none of their pins; it is listed in `signoff/pending` as a fault of the
 command, and `scripts/nested_pin_markers` stands in for it. The RTL is frozen
 at commit 38c3ead, with the partition pin order (`flow/pin_order.tcl`) and the
-top's 104-bit scan ports. The late change (duplicate drop) is an ECO on the frozen routed partition:
-1.58% of its cells changed, outline, pins and macros unmoved. Its partition
+top's 104-bit scan ports. The late change (duplicate drop) is an ECO on the
+frozen routed partition, with outline, pins and macros unmoved. Its partition
 passes sign-off, and its top is open on the same DRC row alone
 (runs/agg_partition_eco_1.rst).
 
-`make signoff` from a clean checkout of commit c8b2de5 rebuilt both levels and
-the late change to GDS and closed with "signoff steps: 17 passed, 0 failed":
-partition PASS (28 checks), top OPEN on the DRC row (29 passed), late-change
-partition PASS (30), late-change top OPEN on the same row (29 passed), and
-every check across the levels passing for both (flat timing +32.6 / +3.3 ps
-and +36.4 / +3.3 ps in every mode and corner).
+The table gives every target of the requirements. "Clean c8b2de5" is the
+`make signoff` run from a clean checkout of commit c8b2de5, recorded in
+runs/agg_partition_eco_1.rst (section Clean checkout); flat timing is its
+`make flat-timing` step (scripts/flat_timing). Hold is given at SS and FF.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Ingress throughput, keys spread evenly | 1000 per kcycle | 1000 | runs/agg_combiner_signoff_2.rst (`goals`) | 35491de |
-| Merge throughput, keys spread evenly | 1000 per kcycle | 1000 | same | 35491de |
-| Setup at SS, 5% OCV, 35 ps uncertainty, 1111 ps | >= 0 | partition +33.3 ps, top +82.9 ps, flat across both levels +32.6 ps | runs/agg_partition_signoff_2.rst, runs/agg_combiner_signoff_2.rst | 35491de |
-| Hold at FF, 8 ps uncertainty | >= 0 | partition +3.3 ps, top +7.2 ps, flat +3.3 ps | same | 35491de |
-| Setup and hold in shift and capture (10 ns) | >= 0 | flat +5,010 ps setup, +3.3 ps hold | runs/agg_combiner_signoff_2.rst | 35491de |
-| Gate simulation from random starts | all runs pass | 24 of 24 at the top, from three random starts and all ones | runs/agg_combiner_signoff_2.rst | 35491de |
-| Partition utilization at start | 53% | 52.7% | runs/agg_partition_place_4.rst | fd14122 |
-| Partition aspect | 1.4:1 | 1.40:1 (core 100.6 x 72.1 um) | same | fd14122 |
+| Ingress and merge throughput, keys spread evenly | 1000 per kcycle each | 1000 and 1000 | top `goals`, clean c8b2de5 | c8b2de5 |
+| Core clock setup at SS (1111 ps, 5% OCV, 35 ps uncertainty) | >= 0 | partition +33.3 ps, top +82.9 ps, flat +32.6 ps | clean c8b2de5 | c8b2de5 |
+| Core clock hold (8 ps uncertainty), SS / FF | >= 0 | partition +6.7 / +3.3 ps, top +30.1 / +7.2 ps, flat +20.3 / +3.3 ps | clean c8b2de5 | c8b2de5 |
+| Fabric clock (2222 ps, asynchronous to the core clock): setup SS, hold SS / FF | >= 0 | flat +302.5 ps, +33.6 / +9.1 ps; every crossing passes the `crossings` check | clean c8b2de5 | c8b2de5 |
+| Ingress budget (500 ps in): worst setup SS, hold SS / FF | >= 0 | +252.5 ps, +46.9 / +21.5 ps (`ing_*`, flat) | flat timing of the clean build of c8b2de5, `port_slack.txt` | 6dccb8f |
+| Credit budget (445 ps out) | >= 0 | +232.6 ps, +225.9 / +103.1 ps (`crd_*`) | same | 6dccb8f |
+| Egress budget (445 ps out, 500 ps on `egr_ready`) | >= 0 | +87.1 ps, +91.0 / +45.9 ps (`egr_*`) | same | 6dccb8f |
+| AHB-Lite budget (1000 ps in and out) | >= 0 | +500.8 ps, +33.6 / +9.1 ps (`ahb_*`) | same | 6dccb8f |
+| Shift and capture modes (10 ns) | >= 0 | flat setup +5,010 ps, hold +20.3 / +3.3 ps | clean c8b2de5 | c8b2de5 |
+| Partition latency: payload out within five cycles of the pop | <= 5 cycles | 4 cycles, held by the assertion `pop_to_output` in every testbench run | `bench` and `gatesim`, clean c8b2de5 | c8b2de5 |
+| Top latency: record out within six cycles of leaving its partition | <= 6 cycles | held by the assertion `egress_latency` in every testbench run | same | c8b2de5 |
+| Cells as placed | about 117,000 | partition 18,782 each, top 33,318, all levels 108,446 (logic cells 15,875 / 26,888 / 90,388); `LEAVES` = 16, the largest allowed | `placement` and `levels`, clean c8b2de5 | c8b2de5 |
+| SRAM macros | 32 | 32 (8 `fakeregfile_128x64` per partition) | `macros`, clean c8b2de5 | c8b2de5 |
+| Scan: full scan with clock gating, chains | <= 320 flops | 104 chains (40 top, 64 partition), longest 296, all flushed; 36 clock gates per partition and 39 at the top, each with its test enable on `scan_en` | `make agg_combiner-scan-shift`, clean c8b2de5 | c8b2de5 |
+| Partition utilization at start, aspect | 53%, 1.4:1 | 52.7%, 1.40:1 (core 100.6 x 72.1 um) | runs/agg_partition_place_4.rst | fd14122 |
+| Partition routing layers | signals M1 to M5, grid M6 | signals on M2 to M5, grid on M6 | `routing`, clean c8b2de5 | c8b2de5 |
+| Top routing layers | signals to M7, power M8 and M9 | signals on M2 to M7, grid on M8 and M9 | `routing`, clean c8b2de5 | c8b2de5 |
 | Channel between partitions | <= 10 um | 9.99 um (spine 51.9 um, die 261.7 x 162.8 um) | runs/agg_combiner_route_3.rst | f4ac7ce |
-| Scan chains | <= 320 flops | 104 chains, longest 296, all flushed | runs/agg_combiner_signoff_2.rst | 35491de |
-| SLVT share | <= 32% of cells | partition 5.3%, top 1.2% | `make vt-share` (scripts/vt_share) on the final layouts | 35491de |
-| Static IR drop, partition share | 1.0% | 0.88% | runs/agg_partition_signoff_2.rst | 94efef7 |
-| Static IR drop, top share | 2.0% | VDD 1.33%, VSS 1.71% | runs/agg_combiner_signoff_2.rst | 35491de |
-| Static IR drop, both levels | 3% | VDD 1.90%, VSS 2.60% | `make ir-sum`, runs/agg_combiner_signoff_2.rst | 35491de |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/agg_combiner_signoff_2.rst | 35491de |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, drc open on a 'tool:' row | runs/agg_combiner_signoff_2.rst | 35491de |
-| Late change: cells changed or moved | < 5% | 1.58% (121 added, 20 removed, 10 resized, 148 moved of 18,883) | runs/agg_partition_eco_1.rst | effe242 |
-| Late change signed off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN, 28 passed, drc open on the 'tool:' row; flat +36.4 / +3.3 ps | runs/agg_partition_eco_1.rst | effe242 |
+| Outline at RTL freeze | partition <= 7,631 um2, top <= 42,614 um2 | 7,630.08 um2, 42,613.6 um2 | `placement,goals` on the routed layouts | 859d0f7 |
+| SLVT share | <= 32% of cells | partition 5.3%, top 1.2% | `make vt-share`, clean c8b2de5 | c8b2de5 |
+| Static IR drop, partition share | 1.0% | 0.88% | clean c8b2de5 | c8b2de5 |
+| Static IR drop, top share | 2.0% | VDD 1.33%, VSS 1.71% | clean c8b2de5 | c8b2de5 |
+| Static IR drop, both levels | 3% | VDD 1.90%, VSS 2.60% | `make ir-sum`, clean c8b2de5 | c8b2de5 |
+| Sign-off, partition / top | SIGNOFF PASS | PASS (28 checks) / OPEN, 29 passed, drc open on the 'tool:' row | clean c8b2de5 | c8b2de5 |
+| Late change: cells changed or moved | < 5% | 1.76% (122 added, 20 removed, 10 resized, 181 moved of 18,884) | `frozen,goals` on the layout with the new flops' own clock leaf | 78edfcf |
+| Late change: outline, pins, macros unmoved | unmoved | outline, pins and pin order by the `frozen` check; the 8 register files by `make eco-macros-unmoved` | same | e9eb9fd |
+| Late change: sign-off at the same limits in all four placed contexts | SIGNOFF PASS | partition PASS (30 checks); top, with all four placements, OPEN on the same 'tool:' row; flat +36.4 / +3.3 ps | clean c8b2de5 | c8b2de5 |
 
 The drop figures take the bump array of the specification (40 um for each
 rail, 16 um pads) and count each register file at the 8 mW that the sign-off
