@@ -156,7 +156,33 @@ On a BUFx8 leaf of their own            +15.39     +7.48      185
 
 The mean clock arrival is 188.4 ps, so every case keeps the new flops, which
 drive ports, within the 30 ps of the clocks check. Setup at SS stayed at
-+38.4 ps in each. The late change was not rebuilt with either fix.
++38.4 ps in each.
+
+The change step now takes the leaf of their own (flow/eco/clock_leaf.tcl,
+sourced by the update step): the 17 new flops hang on
+``eco_clock_leaf_buffer``, a BUFx8 at their middle driven from
+``clknet_2_0__f_core_clk``, and the leaves that had taken them are routed
+again. The step also stops when the router's worst hold after the change is
+negative; without the new leaf it stopped with "worst hold -1.10 ps after the
+change", and with it the router reads +4.00 ps. A run of the changed
+partition's placement, frozen, routing, electrical, slack, clocks and goals
+checks on the rebuilt layout gave:
+
+=============================== ============== ============== ==============
+Figure                          Frozen         Late change,   Late change,
+                                               as first built own leaf
+=============================== ============== ============== ==============
+Hold, SS                        +6.7 ps        +0.3 ps        +3.8 ps
+Hold, FF                        +3.3 ps        +3.3 ps        +2.7 ps
+Setup, SS                       +33.3 ps       +38.4 ps       +38.5 ps
+Cells changed or moved          \-             1.58%          1.76%
+=============================== ============== ============== ==============
+
+The worst hold at SS is now the frozen worst path (``ing_data[171]`` to its
+port register, +3.8 ps against +6.7 ps frozen), and at FF a frozen scan link
+inside the port registers (``ing_data_q[170]`` to ``ing_data_q[150]``,
++2.7 ps against +3.3 ps); both moved with the cells that the new leaf buffer
+pushed aside in legalization (181 cells moved, against 148).
 
 Top
 ---
@@ -200,9 +226,9 @@ Open
 ----
 
 * The top's drc item, a fault of the command.
-* The partition's worst hold at SS is +0.3 ps on a scan input's budget, lost
-  to the load that the new flops put on clock leaf 60; flat timing gives that
-  input +19.9 ps at the slow corner. The change step has no fix for it yet.
+* The partition's hold margins after the fix, +3.8 ps at SS and +2.7 ps at
+  FF, are met but small; the whole sign-off of the rebuilt late change is
+  recorded with the release.
 
 Clean checkout
 --------------
