@@ -43,6 +43,7 @@ help:
 	@echo "agg_combiner-overview       picture of the whole routed die for the README"
 	@echo "agg_combiner-drc-markers    the top's M4.W.3 markers held to the register files' pins"
 	@echo "ir-sum                      static drop of both levels against the whole budget"
+	@echo "drc-cover                   DRC runs with further seeds until every window is drawn, outside make signoff"
 	@echo "eco-macros-unmoved          the late change's register files where the frozen partition has them"
 	@echo "eco                         the late change on the frozen partition, and the top around it"
 	@echo "handoff                     hand-off views of both levels and of the late change"
@@ -105,6 +106,46 @@ agg_combiner-drc-markers:
 # The late change keeps the frozen partition's register files where they are.
 eco-macros-unmoved:
 	scripts/macros_unmoved fakeregfile_128x64 $(PARTITION)/final/agg_partition.def $(ECO_PARTITION)/final/agg_partition.def
+
+# DRC over the whole die
+# Each sign-off run checks a sample of the die's 10 um windows (36 of the
+# partition's 88, 92 of the top's 459), drawn by its seed and weighted
+# towards windows with many signal wires. The seeds below draw, between
+# them, the windows that runs/drc_cover_1.rst lists. The late change's
+# partition needs only the windows whose shapes differ from the frozen
+# partition's, whose own runs cover the rest. A run is redone when the DEF
+# that its GDS was streamed from changes. The runs stand outside CI and make
+# signoff, one at a time.
+DRC_COVER ?= build/drc-cover
+DRC_THREADS ?= $(TOOL_THREADS)
+PYTHON_EXE ?= python3
+DRC_SEEDS_agg_partition := 0 1 11 107 27 50 74 21 30 55 89 103 17 34 52 53 62 98
+DRC_SEEDS_agg_partition_eco := 0 101 106
+DRC_SEEDS_agg_combiner := 0 3 6 10 11 1 7
+DRC_NEED_agg_partition := --need all
+DRC_NEED_agg_partition_eco := --need changed --against $(PARTITION)/final/agg_partition.gds
+DRC_NEED_agg_combiner := --need wires
+drc_layout = $(if $(filter agg_combiner,$(1)),$(TOP)/final/agg_combiner,$(if $(filter agg_partition_eco,$(1)),$(ECO_PARTITION),$(PARTITION))/final/agg_partition)
+
+.PHONY: drc-cover
+drc-cover: $(foreach level,agg_partition agg_partition_eco agg_combiner,drc-cover-$(level))
+
+drc-cover-%: FORCE
+	@mkdir -p $(DRC_COVER)/$*
+	@layout=$$(md5sum < $(call drc_layout,$*).def); \
+	for seed in $(DRC_SEEDS_$*); do \
+	  out=$(DRC_COVER)/$*/seed$$seed; \
+	  if [ ! -f $$out/report.json ] || [ "$$(cat $$out.layout 2>/dev/null)" != "$$layout" ]; then \
+	    echo "== drc of $* with seed $$seed"; \
+	    signoff run signoff/$*.toml --only drc --seed $$seed -j $(DRC_THREADS) --out $$out > $$out.log 2>&1; \
+	    echo "$$layout" > $$out.layout; \
+	    tail -1 $$out.log; \
+	  fi; \
+	done
+	$(PYTHON_EXE) scripts/drc_cover $(DRC_NEED_$*) --def $(call drc_layout,$*).def $(call drc_layout,$*).gds \
+	  $(foreach seed,$(DRC_SEEDS_$*),$(DRC_COVER)/$*/seed$(seed)) | tee $(DRC_COVER)/$*.txt
+
+FORCE:
 
 # The drops of the two levels add, and their sum is held to the whole budget.
 ir-sum:
