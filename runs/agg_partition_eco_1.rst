@@ -47,6 +47,22 @@ Changed share of 18,883 cells   \-             1.58% (limit 5%)
 Pins, pin order, outline        \-             unchanged
 =============================== ============== ==============
 
+Each condition of the change is proved on the changed layout by a check
+that runs in ``make signoff``:
+
+=================== ==========================================================
+Condition           Check
+=================== ==========================================================
+Outline unmoved     the command's ``frozen`` check, ``keep = outline``, against
+                    the frozen final DEF
+Pins unmoved        the same check, ``keep = pins`` and ``pin_order``
+Macros unmoved      ``make eco-macros-unmoved`` (scripts/macros_unmoved): each
+                    of the 8 register files keeps its name, status, location
+                    and orientation; it fails on a copy with them moved
+Under 5% changed    the goal ``eco_cells_changed_pct`` on the ``frozen``
+                    check's counts of added, removed, resized and moved cells
+=================== ==========================================================
+
 Three runs led there.
 
 * The first whole run stopped in coverage and mutants: the bench opened the
