@@ -98,6 +98,7 @@ today is the top's DRC rule M4.W.3, for which `make agg_combiner-drc-markers`
 | `make eco` | The late change: the RTL patch in `eco/` applied to a copy of the sources, the changed partition synthesized and taken on by the frozen routed partition, its views, and the frozen top merged around it. |
 | `make handoff` | GDS, DEF, database, abstract, timing views by corner, netlist, parasitics and constraints of both levels and of the late change, in `build/handoff`. |
 | `make signoff` | `make layouts`, the whole sign-off run of both levels, then flat timing across both levels, the scan flush of all 104 chains, the DRC stand-in, the sum of both levels' IR drop, the SLVT share, the floorplan checks and the four-state reset check; then the same for the late change. It closes with a count of passed and failed steps. |
+| `make drc-cover` | The sign-off command's DRC alone with further seeds on the frozen partition, the late change's partition and the top, until the windows that runs/drc_cover_1.rst lists have all been checked; outside CI and `make signoff`. |
 | `make bench` | The testbench, coverage and mutant checks of both levels. |
 | `make help` | Every target. |
 
