@@ -169,6 +169,15 @@ cycles. The top never sends ``cfg_start`` while the partition's previous merge
 is running, and never sends more ``out_credit`` pulses than records it has
 received.
 
+``core_rst_n`` is taken through the partition's own reset register, so a reset
+acts one cycle after the pin. From the second rising edge of ``core_clk`` with
+``core_rst_n`` low, ``crd_valid``, ``out_valid`` and ``stat_done`` are low and
+``stat_word`` reads zero, whatever state the partition powered up in and
+whatever merge it was running. A merge that the reset interrupts is ended, and
+its records and credits still inside the partition are lost. The outputs stay
+so after ``core_rst_n`` rises, until a ``cfg_start`` reaches the partition.
+``out_data`` and ``crd_sender`` carry meaning only with their valid signals.
+
 Collisions and their outcome
 ----------------------------
 

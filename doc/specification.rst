@@ -347,6 +347,13 @@ placement. The reset synchronizers keep their asynchronous-reset flops, stay
 off the chains and are bypassed by ``test_mode``. Clock gates are
 ``ICGx1_ASAP7_75t_R`` with their test enable on ``scan_en``.
 
+With ``test_mode`` at 1 each reset pin stands in for its synchronizer's output,
+so a reset is released two cycles of its domain's clock earlier than in mission
+mode. The first credit beat after a core reset then comes two cycles earlier,
+and an AHB transfer in the first fabric cycle after ``fab_rst_n`` rises takes
+effect. The synchronizers keep running in test mode, and ``test_mode`` can
+return to 0 while both resets are high without a new reset.
+
 A partition has 16 chains of at most 320 flops on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. The top has 40 chains of its own on scan port bits 39:0,
 39 for the ``core_clk`` flops and one for the ``fab_clk`` flops, so that no
