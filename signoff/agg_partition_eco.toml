@@ -36,6 +36,13 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "no reset synchronizer in the partition, so test_mode has nothing to bypass"
 
+# The partition's own bench drives its ports directly. Its reset behaviour
+# is hidden inside the top, whose logic stays in reset for longer.
+[[extra_bench]]
+top = "agg_partition_tb"
+files = ["build/eco/src/tb/agg_partition_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
