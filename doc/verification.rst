@@ -1,13 +1,14 @@
 Verification
 ============
 
-The design is verified by one self-checking testbench of the top level,
+The design is verified by a self-checking testbench of the top level,
 ``agg_combiner_tb``, written from the specification and the interface
 description against a reference model of its own. It judges the design only at
 its ports. The partitions are tested where they stand, as the four instances
-inside the top. The sign-off command runs the bench in Verilator and measures
-coverage and mutants; the project's simulator runs the same bench in four
-states.
+inside the top, and a second bench checks a partition's own ports around a
+reset (Partition bench, below). The sign-off command runs the benches in
+Verilator and measures coverage and mutants; the project's simulator runs the
+same benches in four states.
 
 Reference model
 ---------------
@@ -44,7 +45,11 @@ Run                         What it checks                                      
                             at edges 1, 2 and 8 after it, new start
 ``fabric_reset``            fabric reset alone with a merge running and a start         0.2 s
                             pending, AHB at edges 1, 2 and 8 to 10 after it
-``both_reset``              both resets together                                        0.2 s
+``both_reset``              both resets together, then both in test mode                0.2 s
+                            (``test_mode`` 1, ``scan_en`` 0): the first grant two
+                            edges earlier than in mission mode and an AHB write in
+                            the first fabric cycle taken; then a merge and a reset
+                            in mission mode again
 ``reset_sweep`` (two seeds) fabric, core and both resets 0 to 39 core cycles after a    2.0 s
                             START write, at two clock phases
 ``credits``                 first beat and grants, drops, coalescing, saturation,       1.7 s
@@ -57,24 +62,50 @@ Every run compares each aggregate with the model, checks the egress hold rule,
 the credit accounting and BUSY, and ends with the combiner idle and every
 sender's credits balanced.
 
+Partition bench
+---------------
+
+Around a reset the top holds its own logic in reset for longer than the
+partitions, so the partitions' outputs in those cycles never reach the top's
+ports. A second bench, ``agg_partition_tb`` (tb/agg_partition_tb.sv), drives
+one ``agg_partition`` at its own ports and checks the reset behaviour of the
+Willowherb-AGG interface (Partition ports): from the second edge of a reset
+until the first start after it, no credit, record, done pulse or nonzero status
+word. Its one run (``seed=1``, 0.03 s) powers up into a reset, runs a merge of
+all 16 leaves and an empty start, then resets 48 merges at 0 to 47 cycles after
+their start, so that a reset meets every cycle of the output, and ends with two
+merges. Each record is compared with its input in merge order (key, leaf,
+arrival) with bit 224 on the last record only, and the credits and
+``stat_word`` are compared with the records sent. Its records never carry the
+duplicate flag, so it holds for the frozen and the changed partition alike. It
+is an extra bench of both partition configurations, so it counts for coverage
+and mutants but not at a release.
+
 Results
 -------
+
+The figures are from the sign-off command's design, bench, coverage and
+mutants checks on commit 0661b88, in the default draw of mutants, with
+signoff/agg_combiner.toml and signoff/agg_partition.toml.
 
 =================================== ==================== =========================
 Check                               Agg_combiner         Agg_partition
 =================================== ==================== =========================
 bench (12 runs)                     pass                 pass (as u_part0..3)
-coverage, lines                     100%                 pass
-coverage, branches                  181 of 182           pass
+partition bench (1 run)             \-                   pass
+coverage, lines                     502 of 502           194 of 194
+coverage, branches                  188 of 188           49 of 49
 mutants, all modules                28 of 30             28 of 30
 mutants, control logic              20 of 20             19 of 20
 ``ingress_per_kcycle``              1000                 \-
 ``merge_per_kcycle``                1000                 \-
 =================================== ==================== =========================
 
-The one branch not reached is the reset arm of the reset synchronizer
-(agg_reset_sync.sv, line 23), although every run asserts both resets. Why the
-coverage build does not count it was not established.
+Every branch is reached. The last one to be reached was the ``test_mode`` arm
+of the reset synchronizer's output (agg_reset_sync.sv, line 23), which no run
+took while ``test_mode`` stayed at 0. The test-mode phase of ``both_reset``
+takes it, and checks the behaviour that the Willowherb-AGG specification (Test
+modes) gives for it.
 
 Surviving mutants
 -----------------
@@ -103,9 +134,10 @@ arguments, not proofs.
 Known weaknesses
 ----------------
 
-* ``test_mode``, ``scan_en`` and ``scan_out`` are not exercised by the bench;
-  the scan flush (scripts/scan_shift) and the four-state reset check
-  (scripts/reset_xcheck) cover them on netlists.
+* ``scan_en`` and ``scan_out`` are not exercised by the bench, and
+  ``test_mode`` only by the reset phase of ``both_reset``, with the mission
+  clocks. The scan flush (scripts/scan_shift) and the four-state reset check
+  (scripts/reset_xcheck) cover the test modes on netlists.
 * The latency bounds of five and six cycles are visible only inside the
   design and are checked by its own assertions.
 * The partition's assertions hold from the first reset that reaches the
@@ -145,15 +177,39 @@ drops of each partition for ``stat_word[31:16]``.
   the flag, so that they still check the sums they were written for.
 
 With the patch the top's bench, goals (1000 and 1000), coverage (lines 507 of
-507, branches 187 of 188) and mutants (28 of 30, control 20 of 20) pass, and
-so do the partition's mutants (28 of 30, control 19 of 20); the survivors of
-the default draw are the five above. Further draws on the partition (seeds 2
-to 8) caught every mutant in the drop counter, the drop decision, the credit
-counter and the end-of-part pulse, but three in their reset values survived:
-the reset value of ``stat_done_q`` or of ``stat_final_q`` inverted, and
-``out_valid_q`` without its reset. They act only while the partition is held
-in reset and in the cycles before a start can reach it, which the ports do
-not show. No mutant was drawn that removes the credit return itself; a
-missing or doubled return would hang or overfill the ``duplicate_credits``
-case, which is argued here and not shown by a mutant.
+507, branches 188 of 188) and mutants (28 of 30, control 20 of 20) pass, and
+so do the partition's coverage (lines 199 of 199, branches 49 of 49) and
+mutants (28 of 30, control 19 of 20). These are the default draws of
+signoff/agg_combiner_eco.toml and signoff/agg_partition_eco.toml on commit
+0661b88, and their survivors are those above.
 
+Further draws on the partition (signoff/agg_partition_eco.toml with seeds 2
+to 8, on the same commit) caught every mutant in the drop
+counter, the drop decision, the credit counter and the end-of-part pulse.
+Three mutants of reset values in the changed logic act only at the
+partition's own ports, in reset and in the cycles before a start reaches the
+partition, where the top's longer reset hides them. The partition bench
+catches each of them, in the draw that holds it:
+
+==== =========================================== ============= =============
+Seed Mutant                                      All modules   Control logic
+==== =========================================== ============= =============
+3    reset value of ``stat_done_q`` inverted     30 of 30      19 of 20
+6    ``out_valid_q`` without its reset           29 of 30      20 of 20
+7    reset value of ``stat_final_q`` inverted    29 of 30      18 of 20
+==== =========================================== ============= =============
+
+The other draws gave 30 of 30 and 18 of 20 (seed 2), 30 of 30 and 20 of 20
+(seed 4), 29 of 30 and 20 of 20 (seed 5), and 28 of 30 and 18 of 20 (seed 8).
+Their survivors are all in the frozen logic. Some are of the leaf's next-key
+load, like those of the default draw. Two hold a register file's read enable
+at 1. Five are reset values of registers that reload from signals the reset
+has already cleared, or that act only on state the reset empties: ``popped``
+of the root without its reset, ``winner_valid`` of a node and ``refill_valid``
+of the root reset to 1, ``empty_start`` without its reset, and
+``write_enable[1]`` reset to 1. Each has settled within three cycles, long
+before a reset of the minimum 16 cycles ends, so no port shows it.
+
+No mutant was drawn that removes the credit return itself. A missing or
+doubled return would hang or overfill the ``duplicate_credits`` case, which is
+argued here and not shown by a mutant.
