@@ -29,8 +29,8 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "no reset synchronizer in the partition, so test_mode has nothing to bypass"
 
-# The partition's own bench drives its ports directly. Its reset behaviour
-# is hidden inside the top, whose logic stays in reset for longer.
+# The top stays in reset longer than its partitions and hides their outputs
+# around a reset, so the partition's own bench checks them at its ports.
 [[extra_bench]]
 top = "agg_partition_tb"
 files = ["tb/agg_partition_tb.sv"]
