@@ -119,7 +119,7 @@ eco-macros-unmoved:
 DRC_COVER ?= build/drc-cover
 DRC_THREADS ?= $(TOOL_THREADS)
 PYTHON_EXE ?= python3
-DRC_SEEDS_agg_partition := 0 1 11 107 27 50 74 21 30 55 89 103 17 34 52 53 62 98
+DRC_SEEDS_agg_partition := 0 1 11 107 27 50 74 21 30 55 89 103 17 34 52 53 62 98 169
 DRC_SEEDS_agg_partition_eco := 0 101 106
 DRC_SEEDS_agg_combiner := 0 3 6 10 11 1 7
 DRC_NEED_agg_partition := --need all
