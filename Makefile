@@ -113,7 +113,8 @@ eco-macros-unmoved:
 # towards windows with many signal wires. The seeds below draw, between
 # them, the windows that runs/drc_cover_1.rst lists. The late change's
 # partition needs only the windows whose shapes differ from the frozen
-# partition's, whose own runs cover the rest. A run is redone when the DEF
+# partition's, whose own runs cover the rest. Every M4.W.3 marker of the top
+# is held to a register file pin, as in make signoff. A run is redone when the DEF
 # that its GDS was streamed from changes. The runs stand outside CI and make
 # signoff, one at a time.
 DRC_COVER ?= build/drc-cover
@@ -144,6 +145,9 @@ drc-cover-%: FORCE
 	done
 	$(PYTHON_EXE) scripts/drc_cover $(DRC_NEED_$*) --def $(call drc_layout,$*).def $(call drc_layout,$*).gds \
 	  $(foreach seed,$(DRC_SEEDS_$*),$(DRC_COVER)/$*/seed$(seed)) | tee $(DRC_COVER)/$*.txt
+	$(if $(filter agg_combiner,$*),for seed in $(DRC_SEEDS_$*); do \
+	  $(MAKE) --no-print-directory agg_combiner-drc-markers SIGNOFF_TOP=$(DRC_COVER)/$*/seed$$seed || exit 1; \
+	done)
 
 FORCE:
 
