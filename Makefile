@@ -52,9 +52,11 @@ help:
 	@echo "ci                          everything that CI runs"
 
 # testbench and sign-off configuration
+# The goals wait for the whole run, since the outline goal needs the layout;
+# these runs print the throughput figures that the goals judge there.
 bench:
 	signoff run signoff/agg_partition.toml --only lock,design,bench,coverage,mutants --out build/bench/agg_partition
-	signoff run signoff/agg_combiner.toml --only lock,design,bench,goals,coverage,mutants --out build/bench/agg_combiner
+	signoff run signoff/agg_combiner.toml --only lock,design,bench,coverage,mutants --out build/bench/agg_combiner
 
 # own checks
 reset-xcheck:
