@@ -124,7 +124,7 @@ DRC_THREADS ?= $(TOOL_THREADS)
 PYTHON_EXE ?= python3
 DRC_SEEDS_agg_partition := 0 1 11 107 27 50 74 21 30 55 89 103 17 34 52 53 62 98 169
 DRC_SEEDS_agg_partition_eco := 0 101 106
-DRC_SEEDS_agg_combiner := 0 3 6 10 11 1 7
+DRC_SEEDS_agg_combiner := 0 3 6 10 11 34 38 1 32
 DRC_NEED_agg_partition := --need all
 DRC_NEED_agg_partition_eco := --need changed --against $(PARTITION)/final/agg_partition.gds
 DRC_NEED_agg_combiner := --need wires
@@ -145,11 +145,12 @@ drc-cover-%: FORCE
 	    tail -1 $$out.log; \
 	  fi; \
 	done
-	$(PYTHON_EXE) scripts/drc_cover $(DRC_NEED_$*) --def $(call drc_layout,$*).def $(call drc_layout,$*).gds \
-	  $(foreach seed,$(DRC_SEEDS_$*),$(DRC_COVER)/$*/seed$(seed)) | tee $(DRC_COVER)/$*.txt
 	$(if $(filter agg_combiner,$*),for seed in $(DRC_SEEDS_$*); do \
 	  $(MAKE) --no-print-directory agg_combiner-drc-markers SIGNOFF_TOP=$(DRC_COVER)/$*/seed$$seed || exit 1; \
 	done)
+	$(PYTHON_EXE) scripts/drc_cover $(DRC_NEED_$*) --def $(call drc_layout,$*).def $(call drc_layout,$*).gds \
+	  $(foreach seed,$(DRC_SEEDS_$*),$(DRC_COVER)/$*/seed$(seed)) > $(DRC_COVER)/$*.txt; \
+	  status=$$?; cat $(DRC_COVER)/$*.txt; exit $$status
 
 FORCE:
 

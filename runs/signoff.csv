@@ -49,16 +49,16 @@ agg_partition,wire_length_um,146032
 agg_partition_eco,bench_cycles,4340
 agg_partition_eco,bench_ingress_per_kcycle,1000
 agg_partition_eco,bench_merge_per_kcycle,1000
-agg_partition_eco,cell_area_um2,2931.82
+agg_partition_eco,cell_area_um2,2931.99
 agg_partition_eco,core_area_um2,3748.43
 agg_partition_eco,die_area_um2,7630.08
-agg_partition_eco,eco_cells_changed_pct,1.58343
+agg_partition_eco,eco_cells_changed_pct,1.7634
 agg_partition_eco,excepted_endpoints,0
 agg_partition_eco,exceptions,6
-agg_partition_eco,hold_slack_ns,0.000282
+agg_partition_eco,hold_slack_ns,0.002696
 agg_partition_eco,period_ns,1.111
-agg_partition_eco,power_mw,67.1433
-agg_partition_eco,setup_slack_ns,0.038443
+agg_partition_eco,power_mw,67.1481
+agg_partition_eco,setup_slack_ns,0.038459
 agg_partition_eco,synth_cells,16013
 agg_partition_eco,timed_endpoints,27561
-agg_partition_eco,wire_length_um,147122
+agg_partition_eco,wire_length_um,147084
