@@ -137,14 +137,14 @@ register files            16      178.9    221.3     42.4   102.5    132.5     2
 all                       4,099   152.7    221.3     68.5   85.3     132.5     47.2
 ========================= ======= ======== ========= ====== ======== ========= ======
 
-All times are in ps. The figures were read by ``make flat-timing`` with
-``FLAT_TOP`` and ``FLAT_PARTITION`` set to the sign-off outputs of a clean
-build of commit c8b2de5 and ``CHECK_THREADS=3``. Later commits build the same
-layouts. The run writes one line for each group to ``clock_arrival.txt`` in
-its output folder, and the tables are taken from that file. It fails when a
-group has no pin, when a register or register file is reached by no clock or
-by an inverted one, and when an arrival can't be read. The late change adds
-17 registers to each partition and leaves these figures within 3 ps.
+All times are in ps. The figures were read by the ``make flat-timing`` step
+of the release run (``make signoff`` from a clean checkout of commit c41f7e9),
+from the sign-off outputs of both levels. The run writes one line for each
+group to ``clock_arrival.txt`` in its output folder, and the tables are taken
+from that file. It fails when a group has no pin, when a register or register
+file is reached by no clock or by an inverted one, and when an arrival can't
+be read. The late change adds 17 registers to each partition on a clock leaf
+of their own and leaves every figure within 0.6 ps.
 
 Link partner
 ------------

@@ -194,6 +194,11 @@ Setup, SS                       +33.3 ps       +38.4 ps       +38.5 ps
 Cells changed or moved          \-             1.58%          1.76%
 =============================== ============== ============== ==============
 
+runs/agg_partition_eco_2.png (drawn by flow/eco/picture.tcl, as the first
+picture) shows the changed cells of the rebuilt layout: the new leaf buffer
+sits among the new flops at the pin edge, and the cells that it pushed aside
+lie around it.
+
 The worst hold at SS is now the frozen worst path (``ing_data[171]`` to its
 port register, +3.8 ps against +6.7 ps frozen), and at FF a frozen scan link
 inside the port registers (``ing_data_q[170]`` to ``ing_data_q[150]``,

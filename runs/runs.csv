@@ -26,3 +26,11 @@ agg_combiner_signoff_1,agg_combiner,sign-off,82.9,0.0,7.2,0 (global route),1276 
 agg_combiner_signoff_2,agg_combiner,sign-off,82.9,0.0,7.2,0 (global route),1276 (drc; tool row),6554,runs/agg_combiner_signoff_2.rst
 agg_partition_eco_1,agg_partition_eco,sign-off,38.4,0.0,0.3,0 (detailed route),0 (drc),2932,runs/agg_partition_eco_1.rst
 agg_combiner_eco_1,agg_combiner_eco,sign-off,82.9,0.0,7.2,0 (detailed route),1276 (drc; tool row),6554,runs/agg_partition_eco_1.rst
+agg_partition_eco_2,agg_partition_eco,sign-off,38.5,0.0,2.7,0 (detailed route),0 (drc),2932,runs/agg_partition_eco_1.rst
+drc_cover_1,agg_partition,drc,,,,,0 (88 of 88 windows),,runs/drc_cover_1.rst
+drc_cover_1,agg_partition_eco,drc,,,,,0 (38 of 38 changed windows),,runs/drc_cover_1.rst
+drc_cover_1,agg_combiner,drc,,,,,7487 (tool row; 197 of 459 windows),,runs/drc_cover_1.rst
+release_1_0,agg_partition,sign-off,33.3,0.0,3.3,0 (detailed route),0 (drc),2919,runs/release_1_0.rst
+release_1_0,agg_combiner,sign-off,82.9,0.0,7.2,0 (detailed route),1276 (drc; tool row),6554,runs/release_1_0.rst
+release_1_0,agg_partition_eco,sign-off,38.5,0.0,2.7,0 (detailed route),0 (drc),2932,runs/release_1_0.rst
+release_1_0,agg_combiner_eco,sign-off,82.9,0.0,7.2,0 (detailed route),1276 (drc; tool row),6554,runs/release_1_0.rst
