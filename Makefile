@@ -113,9 +113,10 @@ eco-macros-unmoved:
 # Each sign-off run checks a sample of the die's 10 um windows (36 of the
 # partition's 88, 92 of the top's 459), drawn by its seed and weighted
 # towards windows with many signal wires. The seeds below draw, between
-# them, the windows that runs/drc_cover_1.rst lists. The late change's
-# partition needs only the windows whose shapes differ from the frozen
-# partition's, whose own runs cover the rest. Every M4.W.3 marker of the top
+# them, the windows that runs/drc_cover_2.rst lists: every window of both
+# partitions, and every window of the top that holds its own signal wires.
+# The late change's cover also counts the windows whose shapes differ from
+# the frozen partition's. Every M4.W.3 marker of the top
 # is held to a register file pin, as in make signoff. A run is redone when the DEF
 # that its GDS was streamed from changes. The runs stand outside CI and make
 # signoff, one at a time.
@@ -123,10 +124,10 @@ DRC_COVER ?= build/drc-cover
 DRC_THREADS ?= $(TOOL_THREADS)
 PYTHON_EXE ?= python3
 DRC_SEEDS_agg_partition := 0 1 11 107 27 50 74 21 30 55 89 103 17 34 52 53 62 98 169
-DRC_SEEDS_agg_partition_eco := 0 101 106
-DRC_SEEDS_agg_combiner := 0 3 6 10 11 34 38 1 32
+DRC_SEEDS_agg_partition_eco := 0 101 106 11 107 7 50 49 128 52 75 97 147 9 53 56 169
+DRC_SEEDS_agg_combiner := 0 3 6 10 11 34 38 1 32 59 62 60 68
 DRC_NEED_agg_partition := --need all
-DRC_NEED_agg_partition_eco := --need changed --against $(PARTITION)/final/agg_partition.gds
+DRC_NEED_agg_partition_eco := --need all --against $(PARTITION)/final/agg_partition.gds
 DRC_NEED_agg_combiner := --need wires
 drc_layout = $(if $(filter agg_combiner,$(1)),$(TOP)/final/agg_combiner,$(if $(filter agg_partition_eco,$(1)),$(ECO_PARTITION),$(PARTITION))/final/agg_partition)
 
