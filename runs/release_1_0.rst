@@ -118,6 +118,11 @@ the frozen one (3 seeds, every run passed), and 197 of the top's 459 windows,
 'tool:' row with every marker on a register file pin). Four top windows at
 the ends of the north partitions' pin fields stay unchecked.
 
+Completed after the release, on the same layouts (runs/drc_cover_2.rst):
+all 88 windows of the late change's partition (17 seeds, every run passed)
+and all 116 of the top's own-wire windows, 230 of its 459 (13 seeds, each
+open only on the 'tool:' row, the stand-in passing).
+
 CI
 --
 
@@ -131,7 +136,9 @@ Open
 * The top's drc row M4.W.3, for the frozen top and the late change's top, a
   fault of the sign-off command; the stand-in passes. The top is therefore
   not signed off (SIGNOFF OPEN), and its release bar was not run.
-* Four of the top's own-wire windows were never drawn by the DRC seeds.
+* Four of the top's own-wire windows were never drawn by the DRC seeds at
+  the release; later runs on the same layouts drew and passed them
+  (runs/drc_cover_2.rst).
 * The locked partition limit macro_mw = 3.0 adds to the register file's
   Liberty power (8 mW a macro where the requirement takes 3 mW); the drop
   passes even so.
