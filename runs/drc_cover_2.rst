@@ -7,8 +7,9 @@ and its own ``--out``, scripts/drc_cover reads the windows that each run cut,
 every marker by rule and each run's verdict, and ``make drc-cover`` repeats
 the runs (the seeds are in the Makefile). The layouts are those of release
 1.0 (commit c41f7e9): the three DEFs checked here have the same content as
-those of the clean release build, and the two partitions' GDS files hold the
-same shapes on every layer (exclusive-or of the two, none left). All runs
+those of the clean release build, and the three GDS files hold the same
+shapes on every layer as the release build's (exclusive-or of each pair,
+none left). All runs
 used signoff 1.6d, 6 threads for the top, 4 to 6 for the partitions.
 
 Result
