@@ -128,7 +128,8 @@ top's windows stayed unchecked. None of them holds a signal wire of the top:
   covered by the partition's runs; what only the top adds there is its grid
   (M7 to M9) and its vias to the partitions' M6 pins, which the top's runs
   saw in 73 of the 216 windows that lie wholly over a partition, with
-  markers in stock rules alone there.
+  markers there only in stock rules and in the pending M4.W.3 on register
+  file pins.
 - 74 lie partly over a partition and partly in the channels or the outer
   margin, with no top signal wire.
 - 12 lie in the horizontal channel between the south and north partitions,
