@@ -120,7 +120,7 @@ the ends of the north partitions' pin fields stay unchecked.
 
 Completed after the release, on the same layouts (runs/drc_cover_2.rst):
 all 88 windows of the late change's partition (17 seeds, every run passed)
-and all 116 of the top's own-wire windows, 230 of its 459 (13 seeds, each
+and all 116 of the top's own-wire windows, 369 of its 459 (39 seeds, each
 open only on the 'tool:' row, the stand-in passing).
 
 CI

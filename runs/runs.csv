@@ -35,4 +35,4 @@ release_1_0,agg_combiner,sign-off,82.9,0.0,7.2,0 (detailed route),1276 (drc; too
 release_1_0,agg_partition_eco,sign-off,38.5,0.0,2.7,0 (detailed route),0 (drc),2932,runs/release_1_0.rst
 release_1_0,agg_combiner_eco,sign-off,82.9,0.0,7.2,0 (detailed route),1276 (drc; tool row),6554,runs/release_1_0.rst
 drc_cover_2,agg_partition_eco,drc,,,,,0 (88 of 88 windows),,runs/drc_cover_2.rst
-drc_cover_2,agg_combiner,drc,,,,,9655 (tool row; 230 of 459 windows; 116 of 116 own-wire windows),,runs/drc_cover_2.rst
+drc_cover_2,agg_combiner,drc,,,,,17678 (tool row; 369 of 459 windows; 116 of 116 own-wire windows),,runs/drc_cover_2.rst

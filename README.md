@@ -25,7 +25,7 @@ without drawing their pins (a fault of the command, reason 'tool:');
 `scripts/nested_pin_markers` stands in for it and passes. DRC over the whole
 die (runs/drc_cover_2.rst) checked every window of both partitions, frozen
 and late change, and every one of the 116 windows that hold the top's own
-signal wires (230 of the top's 459). The RTL is frozen at commit
+signal wires (369 of the top's 459). The RTL is frozen at commit
 38c3ead, with the partition pin order (`flow/pin_order.tcl`) and the top's
 104-bit scan ports. The late change (duplicate drop) is an ECO on the frozen
 routed partition (runs/agg_partition_eco_1.rst).
@@ -59,7 +59,7 @@ is given at SS and FF.
 | Static IR drop, partition share | 1.0% | 0.88% | release, `ir` | c41f7e9 |
 | Static IR drop, top share | 2.0% | VDD 1.33%, VSS 1.71% | release, `ir` | c41f7e9 |
 | Static IR drop, both levels | 3% | VDD 1.90%, VSS 2.60% | release, `make ir-sum` | c41f7e9 |
-| DRC over the whole die | every window | partition 88 of 88, late change 88 of 88; top 230 of 459, all 116 with its own signal wires; no rule beyond the top's 'tool:' row | runs/drc_cover_2.rst, `make drc-cover` | c41f7e9 |
+| DRC over the whole die | every window | partition 88 of 88, late change 88 of 88; top 369 of 459, all 116 with its own signal wires; no rule beyond the top's 'tool:' row | runs/drc_cover_2.rst, `make drc-cover` | c41f7e9 |
 | Sign-off, partition / top | SIGNOFF PASS | PASS (29 checks) / OPEN, 29 passed, drc open on the 'tool:' row | release | c41f7e9 |
 | Release bar, partition | pass | SIGNOFF PASS under `--release` (29 checks); the top's bar cannot pass while its 'tool:' row stands | runs/release_1_0.rst | c41f7e9 |
 | Late change: cells changed or moved | < 5% | 1.76% (122 added, 20 removed, 10 resized, 181 moved of 18,884) | release, `frozen` and `goals` | c41f7e9 |
