@@ -104,9 +104,14 @@ record). The partition's run takes the register file as a black box and does
 not judge those landings; the top's run reads the register file inside the
 partition's GDS, where it has no layout, and judges the landings alone. A
 grid via onto the register file pins with an M4 landing of an odd multiple
-of 24 nm and the same cuts was not tried: it would change the partition's
+of 24 nm and the same cuts was not built: it would change the partition's
 layout and need a new sign-off of every level, with the IR check watching
-the pins' supply.
+the pins' supply. A run of the grid step alone on the partition's floorplan
+database, outside the flow, showed what the grid generator offers there:
+with ``-max_columns 1`` on the M4 to M5 join it draws the single-cut VIA45,
+whose landing is 24 nm tall, at half the cuts (one at each crossing instead
+of two); ``-max_rows 1`` and ``-split_cuts`` on M4 or M5 left
+VIA45_1_2_58_58 as it was.
 
 Markers
 -------
