@@ -436,6 +436,35 @@ rails offset by 20 um. Each bump pad is 16 um wide and joins every M9 strap
 of its rail that runs under it, so the drop analysis feeds each such strap at
 points 2 um apart along the pad.
 
+Register file supply joins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register file's supply pins are M4 bars 0.096 um tall and 8.264 um long, one
+every 0.384 um, VDD and VSS in turn. The partition's M5 straps over the macro
+row are 0.12 um wide at a pitch of 2.16 um for each rail, so every bar is
+crossed four times by a strap of its own rail. Each crossing is joined by V4
+as follows:
+
+- Cuts are 0.024 um square and must stand 0.033 um apart (V4.S.1-2-3). Two
+  cuts at a pitch of 0.058 um fill the strap's width.
+- A second row of cuts would need a landing of 0.024 + 0.033 + 0.024 =
+  0.081 um. Inside the bar that leaves only 0.096 um, an even multiple of
+  the 0.024 um minimum width, which M4.W.3 bars. A 0.072 um landing is too
+  short for two rows.
+- The landing is therefore one row of two cuts on M4 0.12 x 0.024 um. The
+  cuts keep 0.019 um of M4 at their ends, against the 0.011 um that V4.M4.EN.1
+  asks on two opposite sides.
+- The landing's edges lie on the 0.024 um grid (M4.AUX.1). The bar's centre
+  is 0.012 um below an M4 track, so the landing stands on that track, inside
+  the bar.
+
+Each bar keeps its eight cuts (two at each of four crossings), the same
+number as a landing as tall as the bar holds, so no strap is added. Such a
+landing is legal only where the register file's own metal merges with it, and
+the top's check reads the register file without its layout. The grid
+generator draws the landing as tall as the bar, so a metal-only stage on the
+routed partition redraws it (the landing stage in the integration notes).
+
 Clock trees
 ~~~~~~~~~~~
 

@@ -71,8 +71,32 @@ $(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_RESULTS)/3_place.odb $(PARTITION_TRE
 # global and detailed route, antenna repair and fill
 agg_partition-route: $(PARTITION_RESULTS)/5_route.odb
 
-$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/4_cts.odb flow/agg_partition/route.tcl flow/agg_partition/route_repair.tcl
-	$(partition_flow) do-route
+$(PARTITION_RESULTS)/5_3_fillcell.odb: $(PARTITION_RESULTS)/4_cts.odb flow/agg_partition/route.tcl flow/agg_partition/route_repair.tcl
+	$(partition_flow) do-5_1_grt do-5_2_route do-5_3_fillcell
+
+# register file supply landings, a metal-only stage on the routed partition
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/5_3_fillcell.odb flow/agg_partition/landings.tcl
+	LANDING_IN=$< LANDING_OUT=$@ $(call pnr_script,flow/agg_partition/landings.tcl) > $(PARTITION)/landings.log 2>&1 \
+	  || (tail -20 $(PARTITION)/landings.log; exit 1)
+	grep "landings:" $(PARTITION)/landings.log
+	$(partition_flow) do-5_route.sdc
+
+# The landing stage's input and output, each streamed as the final GDS is,
+# differ only in the register files' supply joins.
+LANDING_STREAMS := $(foreach side,before after,$(PARTITION)/results/asap7/agg_partition/landings_$(side)/6_final.gds)
+
+.PHONY: agg_partition-landings-check
+agg_partition-landings-check: $(LANDING_STREAMS)
+	$(PYTHON_EXE) scripts/metal_only_diff $^ $(PARTITION)/results/asap7/agg_partition/landings_after/6_final.def \
+	  $(PLATFORM_LEF)/fakeregfile_128x64.lef fakeregfile_128x64
+
+landing_db = $(PARTITION_RESULTS)/$(if $(filter before,$(1)),5_3_fillcell,5_route).odb
+
+$(PARTITION)/results/asap7/agg_partition/landings_%/6_final.gds: $(PARTITION_RESULTS)/5_route.odb
+	mkdir -p $(dir $@) $(PARTITION)/logs/asap7/agg_partition/landings_$*
+	EXPORT_DB=$(call landing_db,$*) EXPORT_DEF=$(dir $@)6_final.def EXPORT_NETLIST=$(dir $@)6_final.v \
+	  $(call pnr_script,flow/agg_partition/export.tcl) > $(dir $@)export.log 2>&1 || (tail -20 $(dir $@)export.log; exit 1)
+	$(partition_flow) FLOW_VARIANT=landings_$* do-gds > $(dir $@)gds.log 2>&1 || (tail -20 $(dir $@)gds.log; exit 1)
 
 # final DEF, netlist and GDS for sign-off and the top
 PARTITION_FINAL := $(foreach kind,def gds v,$(PARTITION)/final/agg_partition.$(kind))
