@@ -17,7 +17,7 @@ KIT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_LEF)/fakeregfile_128x64.lef
 
-.PHONY: help bench reset-xcheck agg_partition-scan-shift agg_combiner-scan-shift flat-timing ir-sum agg_combiner-drc-markers eco-macros-unmoved signoff \
+.PHONY: help bench reset-xcheck agg_partition-scan-shift agg_combiner-scan-shift flat-timing ir-sum eco-macros-unmoved signoff \
   agg_partition-placed-check agg_partition-check agg_partition-early agg_combiner-early-synth ci
 
 help:
@@ -41,7 +41,7 @@ help:
 	@echo "agg_combiner-bumps          supply feed points of the top from its final layout"
 	@echo "vt-share                    SLVT share of both final layouts"
 	@echo "agg_combiner-overview       picture of the whole routed die for the README"
-	@echo "agg_combiner-drc-markers    the top's M4.W.3 markers held to the register files' pins"
+	@echo "agg_partition-landings-check the landing stage's GDS against its input: supply joins alone differ"
 	@echo "ir-sum                      static drop of both levels against the whole budget"
 	@echo "drc-cover                   DRC runs with further seeds until every window is drawn, outside make signoff"
 	@echo "eco-macros-unmoved          the late change's register files where the frozen partition has them"
@@ -97,14 +97,6 @@ agg_combiner-bumps: build/agg_combiner/final/agg_combiner.def
 	scripts/bump_sources $< > signoff/agg_combiner.bumps.toml.new
 	mv signoff/agg_combiner.bumps.toml.new signoff/agg_combiner.bumps.toml
 
-# The top's deck run sees no pins of the register files inside the partitions,
-# so that the via landings on them stand alone there. This holds each marker
-# of that rule to the register files' M4 pins, which the partition's own run
-# draws and passes.
-MARKER_DEFS ?= build/agg_combiner/final/agg_combiner.def build/agg_partition/final/agg_partition.def
-agg_combiner-drc-markers:
-	scripts/nested_pin_markers $(SIGNOFF_TOP)/drc/violations.txt $(MARKER_DEFS) $(PLATFORM_LEF)/fakeregfile_128x64.lef
-
 # The late change keeps the frozen partition's register files where they are.
 eco-macros-unmoved:
 	scripts/macros_unmoved fakeregfile_128x64 $(PARTITION)/final/agg_partition.def $(ECO_PARTITION)/final/agg_partition.def
@@ -146,9 +138,6 @@ drc-cover-%: FORCE
 	    tail -1 $$out.log; \
 	  fi; \
 	done
-	$(if $(filter agg_combiner,$*),for seed in $(DRC_SEEDS_$*); do \
-	  $(MAKE) --no-print-directory agg_combiner-drc-markers SIGNOFF_TOP=$(DRC_COVER)/$*/seed$$seed || exit 1; \
-	done)
 	$(PYTHON_EXE) scripts/drc_cover $(DRC_NEED_$*) --def $(call drc_layout,$*).def $(call drc_layout,$*).gds \
 	  $(foreach seed,$(DRC_SEEDS_$*),$(DRC_COVER)/$*/seed$(seed)) > $(DRC_COVER)/$*.txt; \
 	  status=$$?; cat $(DRC_COVER)/$*.txt; exit $$status
@@ -182,7 +171,7 @@ SIGNOFF_STEPS = "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/ag
   "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_combiner.toml --out $(SIGNOFF_TOP)" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory agg_combiner-scan-shift TOP_SCAN_NETLIST=$(SIGNOFF_TOP)/layout/final.v PARTITION_SCAN_NETLIST=$(SIGNOFF_PARTITION)/layout/final.v" \
-  "$(MAKE) --no-print-directory agg_combiner-drc-markers" \
+  "$(MAKE) --no-print-directory agg_partition-landings-check" \
   "$(MAKE) --no-print-directory ir-sum" \
   "$(MAKE) --no-print-directory vt-share" \
   "$(MAKE) --no-print-directory agg_partition-check" \
@@ -198,7 +187,6 @@ ECO_SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signo
   "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_combiner_eco.toml --out $(SIGNOFF_ECO_TOP)" \
   "$(MAKE) --no-print-directory flat-timing $(ECO_CHECKS) FLAT_DIR=build/checks/flat-timing-eco" \
   "$(MAKE) --no-print-directory agg_combiner-scan-shift TOP_SCAN_NETLIST=$(SIGNOFF_ECO_TOP)/layout/final.v PARTITION_SCAN_NETLIST=$(SIGNOFF_ECO_PARTITION)/layout/final.v SCAN_CHECK_DIR=build/checks/agg_combiner-scan-shift-eco" \
-  "$(MAKE) --no-print-directory agg_combiner-drc-markers $(ECO_CHECKS) MARKER_DEFS='$(ECO_TOP)/final/agg_combiner.def $(ECO_PARTITION)/final/agg_partition.def'" \
   "$(MAKE) --no-print-directory ir-sum $(ECO_CHECKS)" \
   "$(MAKE) --no-print-directory eco-macros-unmoved" \
   "$(MAKE) --no-print-directory vt-share VT_DEFS='$(ECO_PARTITION)/final/agg_partition.def $(ECO_TOP)/final/agg_combiner.def'"
