@@ -101,34 +101,42 @@ agg_combiner-bumps: build/agg_combiner/final/agg_combiner.def
 eco-macros-unmoved:
 	scripts/macros_unmoved fakeregfile_128x64 $(PARTITION)/final/agg_partition.def $(ECO_PARTITION)/final/agg_partition.def
 
-# DRC over the whole die
+# DRC again where the landing stage changed the layout
 # Each sign-off run checks a sample of the die's 10 um windows (36 of the
 # partition's 88, 92 of the top's 459), drawn by its seed and weighted
-# towards windows with many signal wires. The seeds below draw, between
-# them, the windows that runs/drc_cover_2.rst lists: every window of both
-# partitions, and every window of the top that holds its own signal wires.
-# The late change's cover also counts the windows whose shapes differ from
-# the frozen partition's. Every M4.W.3 marker of the top
-# is held to a register file pin, as in make signoff. A run is redone when the DEF
-# that its GDS was streamed from changes. The runs stand outside CI and make
-# signoff, one at a time.
+# towards windows with many signal wires. The landing stage changes only the
+# register files' supply joins, so the partitions need every window over a
+# register file, and the tops every window in which release 1.0's runs found
+# an M4.W.3 marker on those joins. Those runs, made by this target in a
+# checkout of c41f7e9, lie in DRC_EARLIER, one seedN folder each, the late
+# change's top's being its release run with the default draw (seed 0). A
+# seed draws the same windows on both layouts, which the cover checks. A run
+# is redone when a DEF that its GDS was streamed from changes. The runs stand
+# outside CI and make signoff, one at a time.
 DRC_COVER ?= build/drc-cover
+DRC_EARLIER ?= build/drc-cover-1_0
 DRC_THREADS ?= $(TOOL_THREADS)
 PYTHON_EXE ?= python3
-DRC_SEEDS_agg_partition := 0 1 11 107 27 50 74 21 30 55 89 103 17 34 52 53 62 98 169
-DRC_SEEDS_agg_partition_eco := 0 101 106 11 107 7 50 49 128 52 75 97 147 9 53 56 169
-DRC_SEEDS_agg_combiner := 0 3 6 10 11 34 38 1 32 59 62 60 68 45 50 40 42 53 43 49 48 54 57 27 29 33 36 55 56 61 65 71 70 28 31 35 39 47 64
-DRC_NEED_agg_partition := --need all
-DRC_NEED_agg_partition_eco := --need all --against $(PARTITION)/final/agg_partition.gds
-DRC_NEED_agg_combiner := --need wires
-drc_layout = $(if $(filter agg_combiner,$(1)),$(TOP)/final/agg_combiner,$(if $(filter agg_partition_eco,$(1)),$(ECO_PARTITION),$(PARTITION))/final/agg_partition)
+DRC_LEVELS := agg_partition agg_partition_eco agg_combiner agg_combiner_eco
+DRC_SEEDS_agg_partition := 11 50 74 27 107 21 30 53 55 89 169 17 34 52 98 103
+DRC_SEEDS_agg_partition_eco := 11 7 107 50 97 147 49 52 75 128 0 9 53 56 169
+DRC_SEEDS_agg_combiner := 42 71 65 54 3 56 61 49 32 70 40 38 45 47 1 55 27 57 33 34 0 35 53 68 31 10 64 39 29 60 59 11 50 48 43 62
+DRC_SEEDS_agg_combiner_eco := 0
+DRC_MACROS := --need macros --macro fakeregfile_128x64 --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
+DRC_NEED_agg_partition := $(DRC_MACROS) --against $(PARTITION)/results/asap7/agg_partition/landings_before/6_final.gds
+DRC_NEED_agg_partition_eco := $(DRC_MACROS)
+DRC_NEED_agg_combiner := --need rechecked --rerun $(DRC_EARLIER)/agg_combiner --marked M4.W.3
+DRC_NEED_agg_combiner_eco := --need rechecked --rerun $(DRC_EARLIER)/agg_combiner_eco --marked M4.W.3
+# the DEFs that a level's GDS is streamed from, the partition's among them for a top
+drc_defs = $(call drc_layout,$(1)).def $(if $(filter agg_combiner,$(1)),$(PARTITION)/final/agg_partition.def,$(if $(filter agg_combiner_eco,$(1)),$(ECO_PARTITION)/final/agg_partition.def))
+drc_layout = $(if $(filter agg_combiner,$(1)),$(TOP)/final/agg_combiner,$(if $(filter agg_combiner_eco,$(1)),$(ECO_TOP)/final/agg_combiner,$(if $(filter agg_partition_eco,$(1)),$(ECO_PARTITION),$(PARTITION))/final/agg_partition))
 
 .PHONY: drc-cover
-drc-cover: $(foreach level,agg_partition agg_partition_eco agg_combiner,drc-cover-$(level))
+drc-cover: $(foreach level,$(DRC_LEVELS),drc-cover-$(level))
 
 drc-cover-%: FORCE
 	@mkdir -p $(DRC_COVER)/$*
-	@layout=$$(md5sum < $(call drc_layout,$*).def); \
+	@layout=$$(cat $(call drc_defs,$*) | md5sum); \
 	for seed in $(DRC_SEEDS_$*); do \
 	  out=$(DRC_COVER)/$*/seed$$seed; \
 	  if [ ! -f $$out/report.json ] || [ "$$(cat $$out.layout 2>/dev/null)" != "$$layout" ]; then \
