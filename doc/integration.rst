@@ -44,6 +44,16 @@ abstract are the frozen top's, its GDS is merged again with the changed
 partition, and its timing views are written around the changed partition's
 views, since the arcs through the partitions change.
 
+Release 1.1 changes the partition's layout alone. A metal-only stage on the
+routed partition redraws the V4 joins onto the register files' supply pins
+(specification, section Register file supply joins). The partition's GDS,
+DEF, database and SPEF change with it, in the frozen design and in the late
+change, and so does each top's GDS, which holds the partition's. In the SPEF
+two coupling capacitances differ in the sixth digit. Every other hand-off
+file is the same as in release 1.0, byte for byte, the netlists, abstracts,
+timing views, SDC files and the pin order among them (the MD5SUMS lists of
+both hand-offs compared).
+
 The top's I/O budgets are the input and output delays of
 constraints/func.sdc: 500 ps on ingress and ``egr_ready``, 445 ps on egress
 and credit outputs, and 1,000 ps on AHB-Lite. They count from the mean
