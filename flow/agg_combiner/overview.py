@@ -1,4 +1,11 @@
+import os
+import re
+import sys
+
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from klayout_view import save_view  # noqa: E402
 
 
 def read_def(path):
@@ -82,8 +89,19 @@ def label(text, point, align=1, boxed=False):
 # The register files have no layout and the top holds each partition as an
 # abstract, so the partition's own DEF is drawn at every placement, through
 # its position and orientation in the top.
-placements = sorted((str(instance.property("instance")), instance.trans)
-                    for instance in top.each_inst() if instance.cell.name == partition.name)
+# The top reads the partition as an abstract without shapes, so the reader
+# cannot place a mirrored copy by its outline. Each placement is taken from
+# the DEF's position and orientation, the position being the lower left
+# corner of the placed outline.
+orientations = {"N": pya.Trans.R0, "S": pya.Trans.R180, "FN": pya.Trans.M90, "FS": pya.Trans.M0}
+outline = partition.bbox()
+placements = []
+for name, x, y, orient in re.findall(rf"^\s*- (\S+) {partition.name} \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)",
+                                     open(top_def).read(), re.M):
+    turn = pya.Trans(orientations[orient])
+    corner = outline.transformed(turn).p1
+    placements.append((name, pya.Trans(pya.Vector(int(x) - corner.x, int(y) - corner.y)) * turn))
+placements.sort()
 if len(placements) != 4:
     raise RuntimeError(f"{top_def} holds {len(placements)} placements of {partition.name}, not 4")
 
@@ -97,7 +115,6 @@ if partition_cells["macro"].count() != 8:
 
 # Every signal pin of the partition is on its west edge, which faces the
 # spine. Pins are drawn 1.5 um deep into the partition to be seen at all.
-outline = partition.bbox()
 partition_pins = pya.Region()
 for box in signal_pins(partition_layout):
     if box.left != outline.left:
@@ -155,27 +172,5 @@ for position, (name, text) in enumerate(legend):
     draw(name, pya.Box(corner, corner + pya.Vector(3 * um, 3 * um)))
     label(text, corner + pya.Vector(5 * um, 3 * um // 2), 0)
 
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-font", "2")
-view.set_config("default-text-size", "3")
-view.show_layout(picture, False)
-view.max_hier()
-view.clear_layers()
-for number, (frame, fill) in enumerate(styles.values(), 1):
-    node = pya.LayerPropertiesNode()
-    node.source = f"{number}/0@1"
-    node.frame_color = int((frame or fill)[1:], 16)
-    if fill:
-        node.fill_color = int(fill[1:], 16)
-        node.dither_pattern = 0
-    else:
-        node.dither_pattern = 1
-    view.insert_layer(view.end_layers(), node)
-
 frame = pya.Box(die.left - 3 * um, die.bottom - 13 * um, die.right + 3 * um, die.top + 6 * um)
-width = 1200
-height = width * frame.height() // frame.width()
-view.save_image_with_options(target, width, height, 0, 3, 0, frame.to_dtype(picture.dbu), False)
-print(f"{target}: {width} x {height} pixels")
+save_view(picture, styles, target, frame.to_dtype(picture.dbu), 1200, "3")

@@ -1,6 +1,11 @@
+import os
 import re
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from klayout_view import save_view  # noqa: E402
 
 # the west-most register file and its supply pins, from the DEF and the LEF
 text = open(layout_def).read()
@@ -53,27 +58,5 @@ for column, (path, title) in enumerate(((before_gds, "grid generator's vias"), (
     label.halign = 1
     canvas.shapes(targets["labels"]).insert(label)
 
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-font", "2")
-view.set_config("default-text-size", "0.05")
-view.show_layout(picture, False)
-view.max_hier()
-view.clear_layers()
-for number, (frame, fill) in enumerate(styles.values(), 1):
-    node = pya.LayerPropertiesNode()
-    node.source = f"{number}/0@1"
-    node.frame_color = int(frame[1:], 16)
-    if fill:
-        node.fill_color = int(fill[1:], 16)
-        node.dither_pattern = 0
-    else:
-        node.dither_pattern = 1
-    view.insert_layer(view.end_layers(), node)
-
 frame = pya.DBox(-0.05, -0.05, gap + window.width() + 0.05, window.height() + 0.18)
-width = 1200
-height = int(width * frame.height() / frame.width())
-view.save_image_with_options(target, width, height, 0, 3, 0, frame, False)
-print(f"{target}: {width} x {height} pixels")
+save_view(picture, styles, target, frame, 1200, "0.05")
