@@ -36,3 +36,12 @@ release_1_0,agg_partition_eco,sign-off,38.5,0.0,2.7,0 (detailed route),0 (drc),2
 release_1_0,agg_combiner_eco,sign-off,82.9,0.0,7.2,0 (detailed route),1276 (drc; tool row),6554,runs/release_1_0.rst
 drc_cover_2,agg_partition_eco,drc,,,,,0 (88 of 88 windows),,runs/drc_cover_2.rst
 drc_cover_2,agg_combiner,drc,,,,,17678 (tool row; 369 of 459 windows; 116 of 116 own-wire windows),,runs/drc_cover_2.rst
+agg_partition_landings_1,agg_partition,landing stage,33.3,0.0,3.3,0 (detailed route),0 (drc; top M4.W.3 1276 to 0),2919,runs/agg_partition_landings_1.rst
+release_1_1,agg_partition,sign-off,33.3,0.0,3.3,0 (detailed route),0 (drc),2919,runs/release_1_1.rst
+release_1_1,agg_combiner,sign-off,82.9,0.0,7.2,0 (detailed route),0 (drc),6554,runs/release_1_1.rst
+release_1_1,agg_partition_eco,sign-off,38.5,0.0,2.7,0 (detailed route),0 (drc),2932,runs/release_1_1.rst
+release_1_1,agg_combiner_eco,sign-off,82.9,0.0,7.2,0 (detailed route),0 (drc),6554,runs/release_1_1.rst
+drc_cover_3,agg_partition,drc,,,,,0 (44 of 44 register file windows; 88 of 88 windows),,runs/drc_cover_3.rst
+drc_cover_3,agg_partition_eco,drc,,,,,0 (44 of 44 register file windows; 88 of 88 windows),,runs/drc_cover_3.rst
+drc_cover_3,agg_combiner_eco,drc,,,,,0 (1276 of 1276 earlier M4.W.3 markers rechecked),,runs/drc_cover_3.rst
+drc_cover_3,agg_combiner,drc,,,,,0 (8,437 of 17678 earlier M4.W.3 markers rechecked; 8 of 36 seeds),,runs/drc_cover_3.rst
