@@ -87,7 +87,7 @@ LANDING_STREAMS := $(foreach side,before after,$(PARTITION)/results/asap7/agg_pa
 
 .PHONY: agg_partition-landings-check
 agg_partition-landings-check: $(LANDING_STREAMS)
-	$(PYTHON_EXE) scripts/metal_only_diff $^ $(PARTITION)/results/asap7/agg_partition/landings_after/6_final.def \
+	$(PYTHON_EXE) scripts/metal_only_diff $^ $(foreach side,before after,$(PARTITION)/results/asap7/agg_partition/landings_$(side)/6_final.def) \
 	  $(PLATFORM_LEF)/fakeregfile_128x64.lef fakeregfile_128x64
 
 landing_db = $(PARTITION_RESULTS)/$(if $(filter before,$(1)),5_3_fillcell,5_route).odb

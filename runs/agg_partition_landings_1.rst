@@ -48,9 +48,16 @@ Check
 databases as the final GDS is streamed and compares them layer by layer
 (``scripts/metal_only_diff``). Every layer is the same but M4 and V4, whose
 differences all lie inside the eight register files' outlines. M5 is the same
-after merging, because the vias' M5 lies inside the straps.
+after merging, because the vias' M5 lies inside the straps. The DEFs written
+from the two databases hold the same outline, the same 32,009 components
+(every cell, register file, tap and filler, with master, place and
+orientation) and the same 612 pins.
 
 ::
+
+  DEF outline: the same
+  DEF components: the same (32009)
+  DEF pins: the same (612)
 
   layer M4      (40/0): 5632 differing shapes, 0 outside the outlines, 0 labels: differs inside the outlines only
   layer V4      (45/0): 11264 differing shapes, 0 outside the outlines, 0 labels: differs inside the outlines only
@@ -68,6 +75,13 @@ layers and M1 to M3 outside the register files:
   layer gcut    (10/0): 540 differing shapes, 540 outside the outlines, 0 labels: differs outside the outlines
   layer active  (11/0): 1772 differing shapes, 1772 outside the outlines, 0 labels: differs outside the outlines
   metal_only_diff: FAIL: the streams differ where a metal-only change of the supply joins may not reach
+
+Given the late change's DEF as the stage's output, it stops at the
+components:
+
+::
+
+  metal_only_diff: FAIL: the DEFs' components differ
 
 Figures
 -------
