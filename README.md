@@ -87,7 +87,7 @@ estimates; the SRAM arcs are derated 10%.
   and skew, resets, link partner and software rules for chip integration.
 - `runs/`: the table of runs (`runs/runs.csv`), the recorded sign-off figures
   (`runs/signoff.csv`) and a record of each run that decided something, the
-  release among them (`runs/release_1_0.rst`).
+  releases among them (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
 
 ## Building and checking
 
