@@ -437,7 +437,7 @@ of its rail that runs under it, so the drop analysis feeds each such strap at
 points 2 um apart along the pad.
 
 Register file supply joins
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A register file's supply pins are M4 bars 0.096 um tall and 8.264 um long, one
 every 0.384 um, VDD and VSS in turn. The partition's M5 straps over the macro
