@@ -119,9 +119,9 @@ What stays open
 The DRC runs again over the windows that the landing stage changed are not
 all made (runs/drc_cover_3.rst). Both partitions' register file windows, all
 44 of each, and the late change's top (all 1,276 markers of its 1.0 run) are
-checked again and pass. Of the frozen top's 36 seeds, 23 were made: they
-draw again the windows of 15,849 of the 17,678 M4.W.3 markers that the 1.0
-runs found (90%), and find none. ``make drc-cover`` makes the rest.
+checked again and pass. Of the frozen top's 36 seeds, 26 were made: they
+draw again the windows of 16,468 of the 17,678 M4.W.3 markers that the 1.0
+runs found (93%), and find none. ``make drc-cover`` makes the rest.
 
 The locked limit ``macro_mw`` (3.0) still adds to the register file's Liberty
 view (5 mW), so each is taken at 8 mW against the requirement's 3 mW, and the

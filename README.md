@@ -60,7 +60,7 @@ is given at SS and FF.
 | Static IR drop, top share | 2.0% | VDD 1.33%, VSS 1.71% | release, `ir` | b816cdd |
 | Static IR drop, both levels | 3% | VDD 1.90%, VSS 2.60% | release, `make ir-sum` | b816cdd |
 | DRC over the whole die | every window | release 1.0's layouts: partition 88 of 88, late change 88 of 88, top 369 of 459 with all 116 that hold its own signal wires (runs/drc_cover_2.rst); again after the landing stage: see the next row | `make drc-cover` | c41f7e9 |
-| DRC again where the landing stage changed the layout | every register file window of the partition; every window where a 1.0 run found M4.W.3 at the tops | frozen top: 23 of 36 seeds made, 15,849 of 17,678 earlier markers rechecked (90%), none found; late change's top 1,276 of 1,276; partitions 44 of 44 register file windows each | runs/drc_cover_3.rst, `make drc-cover` | b816cdd |
+| DRC again where the landing stage changed the layout | every register file window of the partition; every window where a 1.0 run found M4.W.3 at the tops | frozen top: 26 of 36 seeds made, 16,468 of 17,678 earlier markers rechecked (93%), none found; late change's top 1,276 of 1,276; partitions 44 of 44 register file windows each | runs/drc_cover_3.rst, `make drc-cover` | b816cdd |
 | Sign-off, partition / top | SIGNOFF PASS | PASS (29 checks) / PASS (30 checks); the top's DRC finds no M4.W.3 marker, against 1,276 in release 1.0 | release | b816cdd |
 | Release bar, every level | pass | SIGNOFF PASS under `--release`: partition 29 checks, top 30, late change's partition 30, late change's top 30 | runs/release_1_1.rst | b816cdd |
 | Late change: cells changed or moved | < 5% | 1.76% (122 added, 20 removed, 10 resized, 181 moved of 18,884) | release, `frozen` and `goals` | b816cdd |
