@@ -33,14 +33,14 @@ signoff/pending no longer holds M4.W.3.
 Results
 -------
 
-======================= ===== ==================================== ==========================================
+======================= ===== ==================================== ================================
 Level                   Seeds Need                                 Result
-======================= ===== ==================================== ==========================================
+======================= ===== ==================================== ================================
 frozen partition        16    44 register file windows             44 of 44; 88 of 88 windows; pass
 late change's partition 15    44 register file windows             44 of 44; 88 of 88 windows; pass
-frozen top              26    17,678 markers of the 39 runs of 1.0 16,468 rechecked, 1,210 not yet; runs pass
+frozen top              36    17,678 markers of the 39 runs of 1.0 17,678 of 17,678; pass
 late change's top       1     1,276 markers of its 1.0 release run 1,276 of 1,276; pass
-======================= ===== ==================================== ==========================================
+======================= ===== ==================================== ================================
 
 Every run made passed: no rule fails beyond the stock blocks' classes, and no
 run found an M4.W.3 marker.
@@ -80,23 +80,21 @@ Frozen top
 The 36 seeds of ``make drc-cover`` were chosen greedily over the markers:
 together their 1.0 runs found all 17,678 distinct M4.W.3 markers, and the
 other three seeds of runs/drc_cover_2.rst (6, 28 and 36) add none. Each top
-run takes about 20 minutes at four threads, so the 36 take about 12 hours on
-this machine. 26 of them were made, in the order of the markers that each
-adds: seeds 42 71 65 54 3 56 61 49 32 70 40 38 45 47 1 55 27 57 33 34 0 35 53
-68 31 10. The folder of seed 0 holds a DRC run of the new layout with the
-default draw, made before this cover; the check finds that it draws the same
-windows as 1.0's seed 0. Each drew the same windows as its 1.0 run, found no
-M4.W.3 marker and passed:
+run took about 20 minutes at four threads, three side by side. All 36 were
+made, in the order of the markers that each adds: seeds 42 71 65 54 3 56 61 49
+32 70 40 38 45 47 1 55 27 57 33 34 0 35 53 68 31 10 64 39 29 60 59 11 50 48 43
+62. The folder of seed 0 holds a DRC run of the new layout with the default
+draw, made before this cover; the check finds that it draws the same windows
+as 1.0's seed 0. Each drew the same windows as its 1.0 run, found no M4.W.3
+marker and passed:
 
 ::
 
-  M4.W.3 markers found by the 39 runs in build/drc-cover-1_0/agg_combiner: 17678; in windows drawn again: 16468; found now: 0
-  drc_cover: FAIL: 1210 earlier M4.W.3 markers lie in no window drawn again
+  M4.W.3 markers found by the 39 runs in build/drc-cover-1_0/agg_combiner: 17678; in windows drawn again: 17678; found now: 0
+  drc_cover: PASS
 
-16,468 of the 17,678 markers (93%) lie in windows drawn again, in 327 of the
-die's 459 windows. The seeds not yet run are 64 39 29 60 59 11 50 48 43 62;
-``make drc-cover`` runs them and skips those made, and the cover stays open
-until they are.
+Every one of the 17,678 markers lies in a window drawn again, in 362 of the
+die's 459 windows.
 
 Late change's partition
 ~~~~~~~~~~~~~~~~~~~~~~~

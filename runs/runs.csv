@@ -44,4 +44,4 @@ release_1_1,agg_combiner_eco,sign-off,82.9,0.0,7.2,0 (detailed route),0 (drc),65
 drc_cover_3,agg_partition,drc,,,,,0 (44 of 44 register file windows; 88 of 88 windows),,runs/drc_cover_3.rst
 drc_cover_3,agg_partition_eco,drc,,,,,0 (44 of 44 register file windows; 88 of 88 windows),,runs/drc_cover_3.rst
 drc_cover_3,agg_combiner_eco,drc,,,,,0 (1276 of 1276 earlier M4.W.3 markers rechecked),,runs/drc_cover_3.rst
-drc_cover_3,agg_combiner,drc,,,,,0 (16468 of 17678 earlier M4.W.3 markers rechecked; 26 of 36 seeds),,runs/drc_cover_3.rst
+drc_cover_3,agg_combiner,drc,,,,,0 (17678 of 17678 earlier M4.W.3 markers rechecked; 36 of 36 seeds),,runs/drc_cover_3.rst

@@ -17,15 +17,18 @@ below comes from one `make signoff` run from a clean checkout of b816cdd
 (runs/release_1_1.rst), unless the row names another run. Closed: the
 partition, the top, the late change's partition and the late change's top
 each give `SIGNOFF PASS`, and each passes the release bars (`--release`);
-flat timing across both levels meets setup and hold in every mode and corner,
-for the frozen design and the late change; every own check of `make signoff`
-passes. Release 1.1 differs from release 1.0 (commit c41f7e9, which stays
-buildable) in one metal-only stage on the routed partition, which redraws
-the V4 joins onto the register files' supply pins so that they are legal
-without the register files' own metal (runs/agg_partition_landings_1.rst);
-that closed the top's one open DRC rule, M4.W.3. Open: the DRC runs again
-over every window that the stage changed (runs/drc_cover_3.rst) have not
-all been made. The RTL is frozen at commit 38c3ead, with the partition pin
+flat timing across both levels meets setup and hold in every mode and
+corner, for the frozen design and the late change; every own check of
+`make signoff` passes. Release 1.1 differs from release 1.0 (commit c41f7e9,
+which stays buildable) in one metal-only stage on the routed partition,
+which redraws the V4 joins onto the register files' supply pins so that they
+are legal without the register files' own metal
+(runs/agg_partition_landings_1.rst); that closed the top's one open DRC
+rule, M4.W.3. The DRC runs made again over every window that the stage
+changed all pass (runs/drc_cover_3.rst). No target is open. The hold margins
+at FF are small (+2.7 ps in the late change's partition, +2.6 ps flat), and
+the figures through the register files rest on their typical-only view and
+are estimates. The RTL is frozen at commit 38c3ead, with the partition pin
 order (`flow/pin_order.tcl`) and the top's 104-bit scan ports. The late
 change (duplicate drop) is an ECO on the frozen routed partition
 (runs/agg_partition_eco_1.rst).
@@ -60,7 +63,7 @@ is given at SS and FF.
 | Static IR drop, top share | 2.0% | VDD 1.33%, VSS 1.71% | release, `ir` | b816cdd |
 | Static IR drop, both levels | 3% | VDD 1.90%, VSS 2.60% | release, `make ir-sum` | b816cdd |
 | DRC over the whole die | every window | release 1.0's layouts: partition 88 of 88, late change 88 of 88, top 369 of 459 with all 116 that hold its own signal wires (runs/drc_cover_2.rst); again after the landing stage: see the next row | `make drc-cover` | c41f7e9 |
-| DRC again where the landing stage changed the layout | every register file window of the partition; every window where a 1.0 run found M4.W.3 at the tops | frozen top: 26 of 36 seeds made, 16,468 of 17,678 earlier markers rechecked (93%), none found; late change's top 1,276 of 1,276; partitions 44 of 44 register file windows each | runs/drc_cover_3.rst, `make drc-cover` | b816cdd |
+| DRC again where the landing stage changed the layout | every register file window of the partition; every window where a 1.0 run found M4.W.3 at the tops | frozen top: all 36 seeds, 17,678 of 17,678 earlier markers rechecked, none found; late change's top 1,276 of 1,276; partitions 44 of 44 register file windows each; every run passes | runs/drc_cover_3.rst, `make drc-cover` | b816cdd |
 | Sign-off, partition / top | SIGNOFF PASS | PASS (29 checks) / PASS (30 checks); the top's DRC finds no M4.W.3 marker, against 1,276 in release 1.0 | release | b816cdd |
 | Release bar, every level | pass | SIGNOFF PASS under `--release`: partition 29 checks, top 30, late change's partition 30, late change's top 30 | runs/release_1_1.rst | b816cdd |
 | Late change: cells changed or moved | < 5% | 1.76% (122 added, 20 removed, 10 resized, 181 moved of 18,884) | release, `frozen` and `goals` | b816cdd |
@@ -107,7 +110,7 @@ open today.
 | `make eco` | The late change: the RTL patch in `eco/` applied to a copy of the sources, the changed partition synthesized and taken on by the frozen routed partition, its views, and the frozen top merged around it. |
 | `make handoff` | GDS, DEF, database, abstract, timing views by corner, netlist, parasitics and constraints of both levels and of the late change, in `build/handoff`. |
 | `make signoff` | `make layouts`, the whole sign-off run of both levels, then flat timing across both levels, the scan flush of all 104 chains, the landing stage's GDS check (`make agg_partition-landings-check`), the sum of both levels' IR drop, the SLVT share, the floorplan checks and the four-state reset check; then the same for the late change. It closes with a count of passed and failed steps. |
-| `make drc-cover` | The sign-off command's DRC alone with further seeds on both partitions and both tops, until every window that the landing stage changed has been checked again (runs/drc_cover_3.rst); outside CI and `make signoff`. |
+| `make drc-cover` | The sign-off command's DRC alone with further seeds on both partitions and both tops, over every window that the landing stage changed (runs/drc_cover_3.rst); outside CI and `make signoff`. |
 | `make bench` | The testbench, coverage and mutant checks of both levels. |
 | `make help` | Every target. |
 
