@@ -111,7 +111,8 @@ current RTL or layout. Runs are those of the top-level testbench
        output credit left, the last of them final, and 65,540 drops in one
        merge), in the sign-off of the late change's partition and top
        (runs/agg_partition_eco_1.rst: partition SIGNOFF PASS, top open only
-       on the DRC row of the sign-off command)
+       on the DRC row of the sign-off command; both SIGNOFF PASS in
+       runs/release_1_1.rst)
      - covered for the late change
    * - R9
      - The late change could not end a partition whose final record is a
