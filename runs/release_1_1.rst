@@ -113,6 +113,26 @@ CI
 ``.ci/run`` with an empty HOME, on a fresh clone of b816cdd: 12 passed,
 0 failed, in 9 minutes (beside the runs above).
 
+Repeat on a later commit
+------------------------
+
+``make signoff`` ran again from a clean checkout of 054b576, which adds the
+records, the DRC cover's last runs and the landing check's comparison of the
+DEF sections to b816cdd. It took 88 minutes, the layout steps under four of
+them, since their inputs had not changed:
+
+::
+
+  SIGNOFF PASS agg_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS agg_combiner: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS agg_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS agg_combiner_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  signoff steps: 17 passed, 0 failed
+
+The four final DEFs and flat timing's outputs are the same files as in the
+run of b816cdd, and the landing check found the DIEAREA, COMPONENTS (32,009)
+and PINS (612) sections of both DEFs the same.
+
 What stays open
 ---------------
 
