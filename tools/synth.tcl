@@ -60,7 +60,12 @@ foreach line [split [read $handle] \n] {
 close $handle
 read_rtl -top $top {*}$files
 
-read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
+# A speed grade's constraints source the base grade's from a sibling folder.
+set sdc_dirs [list -read_dir /opt/signoff]
+foreach dir [lsort [glob -type d [file join [file dirname [file dirname $sdc_file]] *]]] {
+  lappend sdc_dirs -read_dir $dir
+}
+read_sdc {*}$sdc_dirs $sdc_file
 
 # clock gates
 # The gates are kept as written, also where synthesis finds an enable constant.
