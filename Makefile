@@ -11,6 +11,7 @@ include flow/agg_partition.mk
 include flow/agg_combiner.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/grade_1ghz.mk
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
@@ -22,6 +23,7 @@ KIT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 
 help:
 	@echo "bench                       testbench, coverage and mutants of both levels"
+	@echo "bench-1ghz                  testbench of both levels of the 1 GHz grade"
 	@echo "agg_partition-place         partition from synthesis through placement"
 	@echo "agg_partition-route         partition through clock tree, routing and fill"
 	@echo "agg_partition-final         partition DEF, GDS and netlist for sign-off"
@@ -49,6 +51,9 @@ help:
 	@echo "handoff                     hand-off views of both levels and of the late change"
 	@echo "layouts                     both levels from the sources to GDS, partition first, then the late change"
 	@echo "signoff                     layouts, whole sign-off of both levels, then the checks across them"
+	@echo "layouts-1ghz                both levels of the 1 GHz grade from the sources to GDS"
+	@echo "signoff-1ghz                the 1 GHz grade's layouts, sign-off and checks alone"
+	@echo "release-1-1-unchanged       release 1.1's layouts, netlists and flat timing against its release run"
 	@echo "ci                          everything that CI runs"
 
 # testbench and sign-off configuration
@@ -58,12 +63,21 @@ bench:
 	signoff run signoff/agg_partition.toml --only lock,design,bench,coverage,mutants --out build/bench/agg_partition
 	signoff run signoff/agg_combiner.toml --only lock,design,bench,coverage,mutants --out build/bench/agg_combiner
 
-# own checks
-reset-xcheck:
-	CHECK_SIMULATE='$(call check_simulate,reset_xcheck_tb)' scripts/reset_xcheck build/checks/reset_xcheck
+# the 1 GHz grade's configurations, on the same locked bench
+.PHONY: bench-1ghz
+bench-1ghz: $(GRADE_SRC)/done
+	signoff run signoff/agg_partition_1ghz.toml --only lock,design,bench --out build/bench/agg_partition_1ghz
+	signoff run signoff/agg_combiner_1ghz.toml --only lock,design,bench --out build/bench/agg_combiner_1ghz
 
-agg_partition-scan-shift: build/agg_partition/placed.v
-	CHECK_SIMULATE='$(call check_simulate,scan_shift_tb)' scripts/scan_shift $< agg_partition 16 build/checks/agg_partition-scan-shift
+# own checks
+RESET_XCHECK_RTL ?= rtl
+RESET_XCHECK_DIR ?= build/checks/reset_xcheck
+reset-xcheck:
+	CHECK_SIMULATE='$(call check_simulate,reset_xcheck_tb)' scripts/reset_xcheck -r $(RESET_XCHECK_RTL) $(RESET_XCHECK_DIR)
+
+PARTITION_SCAN_DIR ?= build/checks/agg_partition-scan-shift
+agg_partition-scan-shift: $(PARTITION)/placed.v
+	CHECK_SIMULATE='$(call check_simulate,scan_shift_tb)' scripts/scan_shift $< agg_partition 16 $(PARTITION_SCAN_DIR)
 
 # The top's chains are reordered after the clock tree, so the flush runs on
 # the final netlists of both levels.
@@ -79,8 +93,9 @@ SIGNOFF_PARTITION ?= build/signoff/agg_partition
 FLAT_TOP ?= $(SIGNOFF_TOP)
 FLAT_PARTITION ?= $(SIGNOFF_PARTITION)
 FLAT_DIR ?= build/checks/flat-timing
+FLAT_OPTIONS ?=
 flat-timing:
-	CHECK_TIMER='$(CHECK_TIMER)' scripts/flat_timing $(FLAT_TOP) $(FLAT_PARTITION) $(FLAT_DIR)
+	CHECK_TIMER='$(CHECK_TIMER)' scripts/flat_timing $(FLAT_OPTIONS) $(FLAT_TOP) $(FLAT_PARTITION) $(FLAT_DIR)
 
 # share of SLVT cells, against the specification's 32%
 VT_DEFS ?= build/agg_partition/final/agg_partition.def build/agg_combiner/final/agg_combiner.def
@@ -88,7 +103,7 @@ VT_DEFS ?= build/agg_partition/final/agg_partition.def build/agg_combiner/final/
 vt-share:
 	scripts/vt_share 32 $(VT_DEFS)
 
-agg_partition-vt-share: build/agg_partition/placed.def
+agg_partition-vt-share: $(PARTITION)/placed.def
 	scripts/vt_share 32 $<
 
 # supply feed points under the top's bump array, from the final layout
@@ -156,19 +171,21 @@ FORCE:
 ir-sum:
 	scripts/ir_sum --limit 3.0 $(SIGNOFF_TOP)/report.json $(SIGNOFF_PARTITION)/report.json
 
-agg_partition-placed-check: build/agg_partition/placed.def
-	PLACED_DEF=$< PLACED_SDC=constraints/agg_partition/func.sdc PLACED_LEFS='$(KIT_LEFS)' \
+agg_partition-placed-check: $(PARTITION)/placed.def
+	PLACED_DEF=$< PLACED_SDC=$(PARTITION_CONSTRAINTS)/func.sdc PLACED_LEFS='$(KIT_LEFS)' \
 	  PLACED_LIBS='$(call PARTITION_LIBS,SS)' openroad -exit scripts/check_placed.tcl
 
-agg_partition-check: build/agg_partition/placed.def scripts/check_floorplan.tcl
+agg_partition-check: $(PARTITION)/placed.def scripts/check_floorplan.tcl
 	CHECK_LEVEL=agg_partition CHECK_DEF=$< CHECK_CONFIG='flow/agg_partition/config.mk $(PARTITION_RESULTS)/outline.mk' \
 	  openroad -exit scripts/check_floorplan.tcl
 
-agg_partition-early: build/agg_partition/placed.def
-	signoff run signoff/agg_partition.toml --early $< --out build/agg_partition/early
+PARTITION_LEVEL ?= agg_partition
+agg_partition-early: $(PARTITION)/placed.def
+	signoff run signoff/$(PARTITION_LEVEL).toml --early $< --out $(PARTITION)/early
 
-agg_combiner-early-synth: build/agg_combiner/synth/agg_combiner.v
-	signoff run signoff/agg_combiner.toml --early $< -D partition_views=$(TOP_PARTITION_VIEWS) --out build/agg_combiner/early_synth
+TOP_LEVEL ?= agg_combiner
+agg_combiner-early-synth: $(TOP)/synth/agg_combiner.v
+	signoff run signoff/$(TOP_LEVEL).toml --early $< -D partition_views=$(TOP_PARTITION_VIEWS) --out $(TOP)/early_synth
 
 # whole sign-off of both levels, then the checks across them
 # Only one whole run may use the machine at a time, so each waits for the
@@ -185,7 +202,9 @@ SIGNOFF_STEPS = "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/ag
   "$(MAKE) --no-print-directory agg_partition-check" \
   "$(MAKE) --no-print-directory agg_combiner-check" \
   "$(MAKE) --no-print-directory reset-xcheck" \
-  $(ECO_SIGNOFF_STEPS)
+  $(ECO_SIGNOFF_STEPS) \
+  "$(MAKE) --no-print-directory release-1-1-unchanged" \
+  $(GRADE_SIGNOFF_STEPS)
 
 # the same for the late change, on its own sign-off runs
 SIGNOFF_ECO_TOP ?= build/signoff/agg_combiner_eco
@@ -199,6 +218,38 @@ ECO_SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signo
   "$(MAKE) --no-print-directory eco-macros-unmoved" \
   "$(MAKE) --no-print-directory vt-share VT_DEFS='$(ECO_PARTITION)/final/agg_partition.def $(ECO_TOP)/final/agg_combiner.def'"
 
+# Release 1.1 stays as released: its final DEFs, netlists and flat timing
+# outputs must equal those of its release run. runs/release_1_1.sha256 is
+# written by release-1-1-sums in the build of that run.
+RELEASE_1_1_FILES = $(foreach kind,def v,$(PARTITION)/final/agg_partition.$(kind) $(TOP)/final/agg_combiner.$(kind) \
+  $(ECO_PARTITION)/final/agg_partition.$(kind)) $(ECO_TOP)/final/agg_combiner.def \
+  $(PARTITION)/synth/agg_partition.v $(TOP)/synth/agg_combiner.v $(ECO_PARTITION)/synth/agg_partition.v \
+  $(foreach dir,flat-timing flat-timing-eco,$(foreach file,summary port_slack clock_slack clock_arrival \
+  $(foreach mode,func shift capture,$(mode)_slow_paths $(mode)_fast_paths),build/checks/$(dir)/$(file).txt))
+
+.PHONY: release-1-1-sums release-1-1-unchanged
+release-1-1-sums:
+	sha256sum $(RELEASE_1_1_FILES) > runs/release_1_1.sha256
+
+release-1-1-unchanged:
+	sha256sum --strict -c runs/release_1_1.sha256
+
+# the same for the 1 GHz grade, on its own sign-off runs and constraints
+SIGNOFF_GRADE_TOP ?= build/signoff/agg_combiner_1ghz
+SIGNOFF_GRADE_PARTITION ?= build/signoff/agg_partition_1ghz
+GRADE_CHECKS := SIGNOFF_TOP=$(SIGNOFF_GRADE_TOP) SIGNOFF_PARTITION=$(SIGNOFF_GRADE_PARTITION)
+GRADE_SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_partition_1ghz.toml --out $(SIGNOFF_GRADE_PARTITION)" \
+  "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_combiner_1ghz.toml --out $(SIGNOFF_GRADE_TOP)" \
+  "$(MAKE) --no-print-directory flat-timing $(GRADE_CHECKS) FLAT_DIR=build/checks/flat-timing-1ghz FLAT_OPTIONS='-s constraints/agg_combiner_1ghz -q constraints/agg_partition_1ghz'" \
+  "$(MAKE) --no-print-directory agg_combiner-scan-shift TOP_SCAN_NETLIST=$(SIGNOFF_GRADE_TOP)/layout/final.v PARTITION_SCAN_NETLIST=$(SIGNOFF_GRADE_PARTITION)/layout/final.v SCAN_CHECK_DIR=build/checks/agg_combiner-scan-shift-1ghz" \
+  "$(MAKE) --no-print-directory agg_partition_1ghz-landings-check" \
+  "scripts/macros_unmoved fakeregfile_128x64 $(ECO_PARTITION)/final/agg_partition.def $(GRADE)/agg_partition/final/agg_partition.def" \
+  "$(MAKE) --no-print-directory ir-sum $(GRADE_CHECKS)" \
+  "$(MAKE) --no-print-directory vt-share VT_DEFS='$(GRADE)/agg_partition/final/agg_partition.def $(GRADE)/agg_combiner/final/agg_combiner.def'" \
+  "$(MAKE) --no-print-directory agg_partition_1ghz-check" \
+  "$(MAKE) --no-print-directory agg_combiner_1ghz-check" \
+  "$(MAKE) --no-print-directory reset-xcheck RESET_XCHECK_RTL=$(GRADE_SRC)/rtl RESET_XCHECK_DIR=build/checks/reset_xcheck-1ghz"
+
 # every layout from the sources, partition first, so that the top takes the
 # routed partition's views
 .PHONY: layouts
@@ -207,19 +258,34 @@ layouts:
 	$(MAKE) --no-print-directory agg_combiner-views
 	$(MAKE) --no-print-directory agg_combiner-final
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory layouts-1ghz
 
-signoff: layouts
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+.PHONY: layouts-1ghz signoff-1ghz
+# The grade is held to the late change's released outline, pins and macros.
+layouts-1ghz:
+	$(MAKE) --no-print-directory $(ECO_PARTITION)/final/agg_partition.def
+	$(MAKE) --no-print-directory agg_partition_1ghz-final agg_partition_1ghz-views
+	$(MAKE) --no-print-directory agg_combiner_1ghz-views
+	$(MAKE) --no-print-directory agg_combiner_1ghz-final
+
+run_steps = @passed=0; failed=0; \
+	for step in $(1); do \
 	  echo "== $$step"; \
 	  if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "signoff steps: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+signoff: layouts
+	$(call run_steps,$(SIGNOFF_STEPS))
+
+# the 1 GHz grade alone
+signoff-1ghz: layouts-1ghz
+	$(call run_steps,$(GRADE_SIGNOFF_STEPS))
+
 # continuous integration
 # Every step runs, whatever the one before it gave, and the count closes the run.
-CI_STEPS := bench agg_partition-place agg_partition-placed-check agg_partition-check \
+CI_STEPS := bench bench-1ghz agg_partition-place agg_partition-placed-check agg_partition-check \
   agg_partition-equivalence agg_partition-early agg_partition-abstract agg_combiner-synth \
   agg_combiner-early-synth reset-xcheck agg_partition-scan-shift agg_partition-vt-share
 

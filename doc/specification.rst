@@ -561,3 +561,98 @@ record is dropped completes without an egress record, as one with an empty
 mask does. Since dropped records never reach the top, bit 225 of every
 aggregate is 0. The throughput figures are measured on a workload without
 duplicates, because a dropped record uses a pop slot and is not merged.
+
+Speed grade 1 GHz
+-----------------
+
+The combiner is also built as a faster grade of the same product, closed at a
+core clock of 1 GHz. The grade has the late change's function, built in from
+synthesis: its sources are the frozen RTL with the late change's patch
+applied to a copy, as for the late change's own build. The outline, pins, pin
+order, macro row and orientations, layers, grid plan and the top floorplan
+are release 1.1's, so the grade takes the late change's place in the same top
+floorplan. The 900 MHz design stays as released.
+
+=============== ===================== ===========================================
+Level           Module                Sign-off configuration
+=============== ===================== ===========================================
+partition       ``agg_partition``     ``signoff/agg_partition_1ghz.toml``
+top             ``agg_combiner``      ``signoff/agg_combiner_1ghz.toml``
+=============== ===================== ===========================================
+
+Clocks and margins
+~~~~~~~~~~~~~~~~~~
+
+========== ============ ======================================================
+Clock      Period (SDC) Use
+========== ============ ======================================================
+core_clk   1000 ps      func mode; 10,000 ps in shift and capture
+fab_clk    2000 ps      func mode, asynchronous; 10,000 ps in shift and capture
+========== ============ ======================================================
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
+variation (10% on the register files, which have a typical view only), 35 ps
+of setup and 8 ps of hold uncertainty. The testbench runs the fabric clock at
+twice the core period, and every bench, gate simulation and power run takes
+the core period, so the fabric clock runs at 2000 ps there. The grade's
+constraints time it at 2000 ps as well, which is faster than the 450 MHz that
+the AHB-Lite budgets need. The reset bounds and the crossing bounds take the
+grade's periods (one core period for each crossing, one period of its own
+clock for each reset).
+
+The grade's constraints (``constraints/agg_partition_1ghz``,
+``constraints/agg_combiner_1ghz``) set the two periods and source release
+1.1's files, which take the periods as variables, so that each mode has one
+source for both grades. The test modes are the same in both.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's ports keep their budgets in absolute time: ingress and ``egr_ready``
+500 ps in, credit and egress 445 ps out, AHB-Lite 1000 ps in and out. At
+1000 ps this leaves 465 ps of the period inside the top behind each input
+port and 520 ps ahead of each output port, less the setup uncertainty.
+
+The partition's budgets are derived again for 1000 ps. None of the parts of
+the 300 ps allowance scales with the period: the top flop's clock to Q (about
+60 ps), the wire and buffer to the pin (about 100 ps) and the skew between the
+two trees. The partition therefore keeps 300 ps (max) and 20 ps (min) at its
+inputs and 300 ps (max) and 0 ps (min) at its outputs. That leaves
+1000 - 300 - 35 = 665 ps for the logic on the partition's side of the pin,
+against 776 ps at 1111 ps, and every port is registered at the pin on both
+sides. Flat timing across both levels is the final word on these paths.
+
+Targets that do not change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Throughput (1000 records per 1000 cycles in and out, with keys spread
+evenly), the latency bounds in cycles (five in the partition, six more at the
+top), the scan plan (16 chains of at most 320 flops per partition, top chains
+of at most 300, 104 scan ports), SLVT at most 32% of the cells at each level,
+static IR drop (1.0% in the partition and 2.0% in the top, at most 3% per rail
+summed), the outline goals, the layers, channels of at most 10 um and the pin
+order are those of release 1.1.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Both levels run through release 1.1's flow settings and hooks, on build
+folders of their own, with the grade's constraints. The partition's
+floorplan takes release 1.1's outline (die 102.762 x 74.250 um, core
+100.602 x 72.090 um) instead of working it out from the cell area, so its
+starting utilization is 52.6% rather than 53%. The top takes the routed grade
+partition's own abstract and timing views.
+
+Synthesis maps from LVT, RVT and SLVT, with every flop in LVT, and each
+repair stage (after placement, after the tree, after global routing) may use
+all three. No stage needs SLVT barred: the trial runs put the SLVT share at
+1.5% in the partition and 4.9% in the top (runs/agg_partition_1ghz_place_1.rst,
+runs/agg_combiner_1ghz_place_1.rst).
+
+The plan scaled release 1.1's routed slacks to 1000 ps and expected the
+partition's pop loop near -78 ps and the top's final merge and reducer near
+-49 ps and -22 ps. The trial synthesis and placement at 1000 ps, taken on
+through routing, met every class instead: synthesis and repair aimed at the
+tighter clock build faster compare and sum paths. The loops therefore keep
+their RTL, and the grade's RTL is the late change's. The figures are in the
+trial records above.

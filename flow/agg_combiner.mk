@@ -1,8 +1,10 @@
-TOP := build/agg_combiner
+TOP ?= build/agg_combiner
 TOP_RESULTS := $(TOP)/results/asap7/agg_combiner/base
-TOP_RTL := rtl/agg_pkg.sv rtl/lib/agg_clock_gate.sv rtl/lib/agg_reset_sync.sv rtl/lib/agg_sync.sv \
-  $(sort $(wildcard rtl/top/*.sv))
-TOP_SDC := $(wildcard constraints/agg_combiner/*.sdc)
+TOP_SOURCE ?= rtl
+TOP_RTL := $(foreach file,agg_pkg.sv lib/agg_clock_gate.sv lib/agg_reset_sync.sv lib/agg_sync.sv,$(TOP_SOURCE)/$(file)) \
+  $(sort $(wildcard $(TOP_SOURCE)/top/*.sv))
+TOP_CONSTRAINTS ?= constraints/agg_combiner
+TOP_SDC := $(sort $(wildcard constraints/agg_combiner/*.sdc $(TOP_CONSTRAINTS)/*.sdc))
 TOP_HOOKS := $(foreach hook,outline pins pin_order macros pdn,flow/agg_combiner/$(hook).tcl) \
   $(wildcard flow/scan/*.tcl) flow/agg_combiner/config.mk
 
@@ -10,7 +12,7 @@ TOP_HOOKS := $(foreach hook,outline pins pin_order macros pdn,flow/agg_combiner/
 # timing views alone. The top works on a copy of the routed views and layout,
 # so that a new partition run does not change them under a running top, and
 # adds the typical view that power and drop analysis read.
-TOP_VIEWS_COPY := build/top_views/routed
+TOP_VIEWS_COPY ?= build/top_views/routed
 TOP_PARTITION_VIEWS ?= $(TOP_VIEWS_COPY)
 TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/agg_partition.lef
 TOP_PARTITION_LIBS := $(TOP_PARTITION_VIEWS)/agg_partition_slow.lib $(TOP_PARTITION_VIEWS)/agg_partition_fast.lib
@@ -28,7 +30,7 @@ $(TOP_VIEWS_COPY)/agg_partition_typical.lib:
 	cp $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef $(TOP_VIEWS_COPY)
 	VIEW_CORNER=typical VIEW_DB=$(TOP_VIEWS_COPY)/6_final.odb VIEW_SPEF=$(TOP_VIEWS_COPY)/6_final.spef \
 	  VIEW_OUT=$(TOP_VIEWS_COPY) VIEW_LIBS="$(call PARTITION_LIBS,TT)" \
-	  VIEW_SDC=constraints/agg_partition/view.sdc \
+	  VIEW_SDC=$(PARTITION_CONSTRAINTS)/view.sdc \
 	  $(call pnr_script,flow/agg_partition/views.tcl) > $(TOP_VIEWS_COPY)/typical.log 2>&1 \
 	  || (tail -20 $(TOP_VIEWS_COPY)/typical.log; exit 1)
 	klayout -zz -rd source=$(PARTITION)/final/agg_partition.gds -rd design=agg_partition \
@@ -43,12 +45,16 @@ $(foreach view,agg_partition.lef agg_partition_slow.lib agg_partition_fast.lib a
 
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL*
 
+# A speed grade passes its own constraints and settings.
+TOP_FLOW_SETTINGS ?=
+
 top_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/agg_combiner/config.mk) \
   WORK_HOME=$(abspath $(TOP)) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP)/synth/agg_combiner.v) \
   PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS)) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  $(TOP_FLOW_SETTINGS) \
   $(FLOW_TOOLS) \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.v \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
@@ -68,7 +74,7 @@ $(TOP)/synth/done: $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LI
 	$(call keep_date_before,$(TOP)/synth/agg_combiner.v)
 	SYNTH_BLOCK_LIBS=$(abspath $(TOP_PARTITION_VIEWS)/agg_partition_slow.lib) \
 	SYNTH_BLOCK_LEFS=$(abspath $(TOP_PARTITION_LEF)) \
-	  $(call synthesize,agg_combiner,$(TOP)/synth/files.f,constraints/agg_combiner/func.sdc,$(TOP)/synth) \
+	  $(call synthesize,agg_combiner,$(TOP)/synth/files.f,$(TOP_CONSTRAINTS)/func.sdc,$(TOP)/synth) \
 	  > $(TOP)/synth/synth.log 2>&1 || (tail -20 $(TOP)/synth/synth.log; exit 1)
 	$(call keep_date_after,$(TOP)/synth/agg_combiner.v)
 	cat $(TOP)/synth/results.txt
@@ -80,7 +86,7 @@ agg_combiner-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/agg_combiner.v $(TOP_SDC) $(TOP_HOOKS) flow/pin_order.tcl
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP)/synth/agg_combiner.v $(TOP_RESULTS)/1_2_yosys.v
-	echo "source $(abspath constraints/agg_combiner/func.sdc)" > $(TOP_RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(TOP_CONSTRAINTS)/func.sdc)" > $(TOP_RESULTS)/1_2_yosys.sdc
 	$(top_flow) do-1_synth do-floorplan
 
 # global placement, repair and detailed placement
@@ -168,7 +174,7 @@ agg_combiner-early: $(TOP)/placed.def
 
 # legal placement, supplies and constraints of the placed top
 agg_combiner-placed-check: $(TOP)/placed.def
-	PLACED_DEF=$< PLACED_SDC=constraints/agg_combiner/func.sdc PLACED_LEFS='$(KIT_LEFS) $(TOP_PARTITION_LEF)' \
+	PLACED_DEF=$< PLACED_SDC=$(TOP_CONSTRAINTS)/func.sdc PLACED_LEFS='$(KIT_LEFS) $(TOP_PARTITION_LEF)' \
 	  PLACED_LIBS='$(call PARTITION_LIBS,SS) $(TOP_PARTITION_VIEWS)/agg_partition_slow.lib' \
 	  openroad -exit scripts/check_placed.tcl > $(TOP)/placed_check.txt 2>&1; \
 	  status=$$?; tail -5 $(TOP)/placed_check.txt; exit $$status
@@ -181,7 +187,7 @@ agg_combiner-timing: $(TOP_TIMING)
 
 $(TOP)/timing/%.txt: $(TOP_RESULTS)/3_place.odb flow/agg_combiner/report.tcl $(TOP_SDC)
 	mkdir -p $(TOP)/timing
-	REPORT_DB=$< REPORT_SDC=constraints/agg_combiner/$(word 1,$(subst _, ,$*)).sdc \
+	REPORT_DB=$< REPORT_SDC=$(TOP_CONSTRAINTS)/$(word 1,$(subst _, ,$*)).sdc \
 	  REPORT_LIBS="$(call top_libs,$(word 2,$(subst _, ,$*)))" \
 	  $(call pnr_script,flow/agg_combiner/report.tcl) > $@ 2>&1 || (tail -20 $@; exit 1)
 
@@ -193,7 +199,7 @@ agg_combiner-final-timing: $(TOP_FINAL_TIMING)
 $(TOP)/final_timing/%.txt: $(TOP_RESULTS)/6_final.def flow/agg_combiner/report.tcl $(TOP_SDC)
 	mkdir -p $(TOP)/final_timing
 	REPORT_DB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  REPORT_SDC=constraints/agg_combiner/$(word 1,$(subst _, ,$*)).sdc \
+	  REPORT_SDC=$(TOP_CONSTRAINTS)/$(word 1,$(subst _, ,$*)).sdc \
 	  REPORT_LIBS="$(call top_libs,$(word 2,$(subst _, ,$*)))" \
 	  $(call pnr_script,flow/agg_combiner/report.tcl) > $@ 2>&1 || (tail -20 $@; exit 1)
 

@@ -1,7 +1,10 @@
 PARTITION ?= build/agg_partition
 PARTITION_RESULTS := $(PARTITION)/results/asap7/agg_partition/base
-PARTITION_RTL := rtl/agg_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
-PARTITION_SDC := $(wildcard constraints/agg_partition/*.sdc)
+PARTITION_SOURCE ?= rtl
+PARTITION_RTL := $(PARTITION_SOURCE)/agg_pkg.sv $(sort $(wildcard $(PARTITION_SOURCE)/lib/*.sv)) \
+  $(sort $(wildcard $(PARTITION_SOURCE)/partition/*.sv))
+PARTITION_CONSTRAINTS ?= constraints/agg_partition
+PARTITION_SDC := $(sort $(wildcard constraints/agg_partition/*.sdc $(PARTITION_CONSTRAINTS)/*.sdc))
 PARTITION_HOOKS := flow/agg_partition/config.mk flow/pin_order.tcl flow/scan/swap.tcl flow/scan/stitch.tcl \
   $(foreach hook,outline pins macros ties taps pdn,flow/agg_partition/$(hook).tcl)
 PARTITION_TREE_HOOKS := $(foreach hook,tree_prepare tree_finish,flow/agg_partition/$(hook).tcl)
@@ -12,10 +15,14 @@ PARTITION_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asa
 # the command line. DFFHQx4 has no scan twin.
 PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL*
 
+# A speed grade passes its own constraints and settings.
+PARTITION_FLOW_SETTINGS ?=
+
 partition_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/agg_partition/config.mk) \
   WORK_HOME=$(abspath $(PARTITION)) \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+  $(PARTITION_FLOW_SETTINGS) \
   $(FLOW_TOOLS) \
   -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.v \
   -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.sdc
@@ -34,7 +41,7 @@ $(PARTITION)/synth/done: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl
 	mkdir -p $(PARTITION)/synth
 	printf '%s\n' $(PARTITION_RTL) > $(PARTITION)/synth/files.f
 	$(call keep_date_before,$(PARTITION)/synth/agg_partition.v)
-	$(call synthesize,agg_partition,$(PARTITION)/synth/files.f,constraints/agg_partition/flow.sdc,$(PARTITION)/synth) \
+	$(call synthesize,agg_partition,$(PARTITION)/synth/files.f,$(PARTITION_CONSTRAINTS)/flow.sdc,$(PARTITION)/synth) \
 	  > $(PARTITION)/synth/synth.log 2>&1 || (tail -20 $(PARTITION)/synth/synth.log; exit 1)
 	$(call keep_date_after,$(PARTITION)/synth/agg_partition.v)
 	cat $(PARTITION)/synth/results.txt
@@ -48,7 +55,7 @@ agg_partition-floorplan: $(PARTITION_RESULTS)/2_floorplan.odb
 $(PARTITION_RESULTS)/2_floorplan.odb: $(PARTITION)/synth/agg_partition.v $(PARTITION_SDC) $(PARTITION_HOOKS)
 	mkdir -p $(PARTITION_RESULTS)
 	cp $(PARTITION)/synth/agg_partition.v $(PARTITION_RESULTS)/1_2_yosys.v
-	echo "source $(abspath constraints/agg_partition/flow.sdc)" > $(PARTITION_RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(PARTITION_CONSTRAINTS)/flow.sdc)" > $(PARTITION_RESULTS)/1_2_yosys.sdc
 	$(partition_flow) do-1_synth do-floorplan
 
 # global placement, scan stitching, repair and detailed placement
@@ -133,7 +140,7 @@ $(PARTITION)/views/agg_partition_%.lib: $(PARTITION_RESULTS)/6_final.def \
 	mkdir -p $(PARTITION)/views
 	VIEW_CORNER=$* VIEW_DB=$(PARTITION_RESULTS)/6_final.odb VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef \
 	  VIEW_OUT=$(PARTITION)/views VIEW_LIBS="$(call PARTITION_LIBS,$(call view_corner,$*))" \
-	  VIEW_SDC=constraints/agg_partition/view.sdc \
+	  VIEW_SDC=$(PARTITION_CONSTRAINTS)/view.sdc \
 	  $(call pnr_script,flow/agg_partition/views.tcl) > $(PARTITION)/views/$*.log 2>&1 \
 	  || (tail -20 $(PARTITION)/views/$*.log; exit 1)
 
@@ -145,7 +152,7 @@ $(PARTITION)/views/placed/agg_partition_%.lib: $(PARTITION_RESULTS)/3_place.odb 
 	mkdir -p $(PARTITION)/views/placed
 	VIEW_CORNER=$* VIEW_DB=$< VIEW_OUT=$(PARTITION)/views/placed \
 	  VIEW_LIBS="$(call PARTITION_LIBS,$(call view_corner,$*))" \
-	  VIEW_SDC=constraints/agg_partition/view.sdc \
+	  VIEW_SDC=$(PARTITION_CONSTRAINTS)/view.sdc \
 	  $(call pnr_script,flow/agg_partition/views.tcl) > $(PARTITION)/views/placed/$*.log 2>&1 \
 	  || (tail -20 $(PARTITION)/views/placed/$*.log; exit 1)
 
@@ -157,7 +164,7 @@ agg_partition-timing: $(PARTITION_TIMING)
 
 $(PARTITION)/timing/%.txt: $(PARTITION_RESULTS)/3_place.odb flow/agg_partition/report.tcl $(PARTITION_SDC)
 	mkdir -p $(PARTITION)/timing
-	REPORT_DB=$< REPORT_SDC=constraints/agg_partition/$(word 1,$(subst _, ,$*)).sdc \
+	REPORT_DB=$< REPORT_SDC=$(PARTITION_CONSTRAINTS)/$(word 1,$(subst _, ,$*)).sdc \
 	  REPORT_LIBS="$(call PARTITION_LIBS,$(if $(filter slow,$(word 2,$(subst _, ,$*))),SS,FF))" \
 	  $(call pnr_script,flow/agg_partition/report.tcl) > $@ 2>&1 || (tail -20 $@; exit 1)
 

@@ -5,15 +5,18 @@ HANDOFF := build/handoff
 # views of the routed top, one corner a session
 TOP_VIEW_DIR := $(TOP)/views
 
-$(TOP_VIEW_DIR)/agg_combiner_%.lib: $(TOP_RESULTS)/6_final.def flow/agg_combiner/views.tcl $(TOP_SDC) constraints/agg_combiner/view.sdc
+$(TOP_VIEW_DIR)/agg_combiner_%.lib: $(TOP_RESULTS)/6_final.def flow/agg_combiner/views.tcl $(TOP_SDC)
 	mkdir -p $(TOP_VIEW_DIR)
 	VIEW_CORNER=$* VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_OUT=$(TOP_VIEW_DIR) \
 	  VIEW_LIBS="$(call PARTITION_LIBS,$(call view_corner,$*)) $(TOP_PARTITION_VIEWS)/agg_partition_$*.lib" \
-	  VIEW_SDC=constraints/agg_combiner/view.sdc \
+	  VIEW_SDC=$(TOP_CONSTRAINTS)/view.sdc \
 	  $(call pnr_script,flow/agg_combiner/views.tcl) > $(TOP_VIEW_DIR)/$*.log 2>&1 \
 	  || (tail -20 $(TOP_VIEW_DIR)/$*.log; exit 1)
 
 $(TOP_VIEW_DIR)/agg_combiner.lef: $(TOP_VIEW_DIR)/agg_combiner_slow.lib
+
+.PHONY: agg_combiner-top-views
+agg_combiner-top-views: $(foreach corner,slow typical fast,$(TOP_VIEW_DIR)/agg_combiner_$(corner).lib) $(TOP_VIEW_DIR)/agg_combiner.lef
 
 # views of the frozen top around the changed partition
 # The top's layout is the frozen one, so only the arcs through the partitions
@@ -66,5 +69,33 @@ handoff: agg_partition-final agg_partition-views agg_combiner-final eco \
 	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/eco/agg_combiner/agg_combiner.odb
 	cp -r constraints/agg_combiner $(HANDOFF)/eco/agg_combiner/constraints
 	cp eco/*.patch $(HANDOFF)/eco
+	$(MAKE) --no-print-directory handoff-1ghz
 	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MD5SUMS
 	@echo "hand-off views in $(HANDOFF)"
+
+# The 1 GHz grade has a folder of its own. Its constraints source release
+# 1.1's, so both folders are copied, and its sources carry the late change's
+# patch.
+GRADE_HANDOFF := $(HANDOFF)/1ghz
+GRADE_PARTITION := $(GRADE)/agg_partition
+GRADE_PARTITION_RESULTS := $(GRADE_PARTITION)/results/asap7/agg_partition/base
+GRADE_TOP := $(GRADE)/agg_combiner
+GRADE_TOP_RESULTS := $(GRADE_TOP)/results/asap7/agg_combiner/base
+
+.PHONY: handoff-1ghz
+handoff-1ghz: layouts-1ghz agg_combiner_1ghz-top-views
+	rm -rf $(GRADE_HANDOFF)
+	mkdir -p $(GRADE_HANDOFF)/agg_partition/constraints $(GRADE_HANDOFF)/agg_combiner/constraints
+	cp $(GRADE_PARTITION)/final/agg_partition.gds $(GRADE_PARTITION)/final/agg_partition.def \
+	  $(GRADE_PARTITION)/final/agg_partition.v $(GRADE_PARTITION)/views/agg_partition.lef \
+	  $(GRADE_PARTITION)/views/agg_partition_*.lib flow/pin_order.tcl $(GRADE_HANDOFF)/agg_partition
+	cp $(GRADE_PARTITION_RESULTS)/6_final.spef $(GRADE_HANDOFF)/agg_partition/agg_partition.spef
+	cp $(GRADE_PARTITION_RESULTS)/6_final.odb $(GRADE_HANDOFF)/agg_partition/agg_partition.odb
+	cp -r constraints/agg_partition constraints/agg_partition_1ghz $(GRADE_HANDOFF)/agg_partition/constraints
+	cp $(GRADE_TOP)/final/agg_combiner.gds $(GRADE_TOP)/final/agg_combiner.def $(GRADE_TOP)/final/agg_combiner.v \
+	  $(GRADE_TOP)/views/agg_combiner.lef $(GRADE_TOP)/views/agg_combiner_*.lib $(GRADE_HANDOFF)/agg_combiner
+	cp $(GRADE_TOP_RESULTS)/6_final.spef $(GRADE_HANDOFF)/agg_combiner/agg_combiner.spef
+	cp $(GRADE_TOP_RESULTS)/6_final.odb $(GRADE_HANDOFF)/agg_combiner/agg_combiner.odb
+	cp -r constraints/agg_combiner constraints/agg_combiner_1ghz $(GRADE_HANDOFF)/agg_combiner/constraints
+	cp eco/agg_partition.patch $(GRADE_HANDOFF)
+	@echo "hand-off views of the 1 GHz grade in $(GRADE_HANDOFF)"

@@ -1,10 +1,17 @@
+if {![info exists core_period]} {
+  set core_period 1111
+}
+if {![info exists fab_period]} {
+  set fab_period 2222
+}
+
 # core clock
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # fabric clock
-create_clock -name fab_clk -period 2222 [get_ports fab_clk]
+create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
 set_clock_uncertainty -setup 35 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
@@ -67,17 +74,17 @@ set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
 
 # Both resets assert asynchronously and are released through a synchronizer
 # in their own domain. Bound each to one period of its clock and drop hold.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 2222 -ignore_clock_latency -from [get_ports fab_rst_n]
+set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # clock crossings
 # Every crossing passes a two-flop synchronizer or is held stable behind a
 # handshake. Bound each direction to one core period and drop hold.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # test ports

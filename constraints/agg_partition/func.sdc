@@ -1,4 +1,6 @@
-set core_period 1111
+if {![info exists core_period]} {
+  set core_period 1111
+}
 set here [file dirname [info script]]
 
 # mission mode, with scan off

@@ -1,0 +1,2 @@
+# the test modes are the same in both grades
+source [file join [file dirname [info script]] .. agg_combiner shift.sdc]

@@ -1,0 +1,3 @@
+# 1 GHz grade
+set core_period 1000
+source [file join [file dirname [info script]] .. agg_partition flow.sdc]

@@ -1,0 +1,42 @@
+GRADE := build/1ghz
+GRADE_SRC := $(GRADE)/src
+GRADE_RTL := $(sort $(wildcard rtl_1ghz/*/*.sv))
+
+# The grade is built from the late change's sources, with the grade's own
+# modules in place of the same files.
+$(GRADE_SRC)/done: $(ECO_SRC)/done $(GRADE_RTL)
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE)
+	cp -r $(ECO_SRC) $(GRADE_SRC)
+	rm $(GRADE_SRC)/done
+	for module in $(GRADE_RTL); do cp $$module $(GRADE_SRC)/rtl/$${module#rtl_1ghz/} || exit 1; done
+	touch $@
+
+# flow settings of the grade by level
+GRADE_PARTITION_SETTINGS ?= PRE_FLOORPLAN_TCL=$(abspath flow/agg_partition/outline_released.tcl)
+GRADE_TOP_SETTINGS ?=
+
+# Both levels run through the same rules as release 1.1, on their own build
+# folders, sources and constraints.
+grade_make = $(MAKE) --no-print-directory \
+  PARTITION=$(GRADE)/agg_partition \
+  PARTITION_LEVEL=agg_partition_1ghz \
+  PARTITION_SCAN_DIR=build/checks/agg_partition_1ghz-scan-shift \
+  PARTITION_SOURCE=$(GRADE_SRC)/rtl \
+  PARTITION_CONSTRAINTS=constraints/agg_partition_1ghz \
+  PARTITION_FLOW_SETTINGS='SDC_FILE=$(abspath constraints/agg_partition_1ghz/flow.sdc) $(GRADE_PARTITION_SETTINGS)' \
+  TOP=$(GRADE)/agg_combiner \
+  TOP_LEVEL=agg_combiner_1ghz \
+  TOP_SOURCE=$(GRADE_SRC)/rtl \
+  TOP_CONSTRAINTS=constraints/agg_combiner_1ghz \
+  TOP_VIEWS_COPY=$(GRADE)/top_views \
+  TOP_FLOW_SETTINGS='SDC_FILE=$(abspath constraints/agg_combiner_1ghz/func.sdc) $(GRADE_TOP_SETTINGS)'
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_SRC)/done
+
+agg_partition_1ghz-%: $(GRADE_SRC)/done
+	$(grade_make) agg_partition-$*
+
+agg_combiner_1ghz-%: $(GRADE_SRC)/done
+	$(grade_make) agg_combiner-$*
