@@ -75,9 +75,9 @@ RESET_XCHECK_DIR ?= build/checks/reset_xcheck
 reset-xcheck:
 	CHECK_SIMULATE='$(call check_simulate,reset_xcheck_tb)' scripts/reset_xcheck -r $(RESET_XCHECK_RTL) $(RESET_XCHECK_DIR)
 
-PARTITION_SCAN_DIR ?= build/checks/agg_partition-scan-shift
+PARTITION_FLUSH_DIR ?= build/checks/agg_partition-scan-shift
 agg_partition-scan-shift: $(PARTITION)/placed.v
-	CHECK_SIMULATE='$(call check_simulate,scan_shift_tb)' scripts/scan_shift $< agg_partition 16 $(PARTITION_SCAN_DIR)
+	CHECK_SIMULATE='$(call check_simulate,scan_shift_tb)' scripts/scan_shift $< agg_partition 16 $(PARTITION_FLUSH_DIR)
 
 # The top's chains are reordered after the clock tree, so the flush runs on
 # the final netlists of both levels.
@@ -133,6 +133,7 @@ DRC_EARLIER ?= build/drc-cover-1_0
 DRC_THREADS ?= $(TOOL_THREADS)
 PYTHON_EXE ?= python3
 DRC_LEVELS := agg_partition agg_partition_eco agg_combiner agg_combiner_eco
+DRC_LEVELS_1GHZ := agg_partition_1ghz agg_combiner_1ghz
 DRC_SEEDS_agg_partition := 11 50 74 27 107 21 30 53 55 89 169 17 34 52 98 103
 DRC_SEEDS_agg_partition_eco := 11 7 107 50 97 147 49 52 75 128 0 9 53 56 169
 DRC_SEEDS_agg_combiner := 42 71 65 54 3 56 61 49 32 70 40 38 45 47 1 55 27 57 33 34 0 35 53 68 31 10 64 39 29 60 59 11 50 48 43 62
@@ -142,12 +143,29 @@ DRC_NEED_agg_partition := $(DRC_MACROS) --against $(PARTITION)/results/asap7/agg
 DRC_NEED_agg_partition_eco := $(DRC_MACROS)
 DRC_NEED_agg_combiner := --need rechecked --rerun $(DRC_EARLIER)/agg_combiner --marked M4.W.3
 DRC_NEED_agg_combiner_eco := --need rechecked --rerun $(DRC_EARLIER)/agg_combiner_eco --marked M4.W.3
+# The grade's layouts are new, so its partition needs every window and its
+# top every window that holds the top's own signal wires.
+DRC_SEEDS_agg_partition_1ghz :=
+DRC_SEEDS_agg_combiner_1ghz :=
+DRC_NEED_agg_partition_1ghz := --need all
+DRC_NEED_agg_combiner_1ghz := --need wires
 # the DEFs that a level's GDS is streamed from, the partition's among them for a top
-drc_defs = $(call drc_layout,$(1)).def $(if $(filter agg_combiner,$(1)),$(PARTITION)/final/agg_partition.def,$(if $(filter agg_combiner_eco,$(1)),$(ECO_PARTITION)/final/agg_partition.def))
-drc_layout = $(if $(filter agg_combiner,$(1)),$(TOP)/final/agg_combiner,$(if $(filter agg_combiner_eco,$(1)),$(ECO_TOP)/final/agg_combiner,$(if $(filter agg_partition_eco,$(1)),$(ECO_PARTITION),$(PARTITION))/final/agg_partition))
+drc_partition_def = $(PARTITION)/final/agg_partition.def
+drc_partition_def_eco = $(ECO_PARTITION)/final/agg_partition.def
+drc_partition_def_1ghz = $(GRADE)/agg_partition/final/agg_partition.def
+drc_layout_agg_partition = $(PARTITION)/final/agg_partition
+drc_layout_agg_partition_eco = $(ECO_PARTITION)/final/agg_partition
+drc_layout_agg_partition_1ghz = $(GRADE)/agg_partition/final/agg_partition
+drc_layout_agg_combiner = $(TOP)/final/agg_combiner
+drc_layout_agg_combiner_eco = $(ECO_TOP)/final/agg_combiner
+drc_layout_agg_combiner_1ghz = $(GRADE)/agg_combiner/final/agg_combiner
+drc_defs = $(call drc_layout,$(1)).def $(if $(filter agg_combiner%,$(1)),$(drc_partition_def$(subst agg_combiner,,$(1))))
+drc_layout = $(drc_layout_$(1))
 
-.PHONY: drc-cover
-drc-cover: $(foreach level,$(DRC_LEVELS),drc-cover-$(level))
+.PHONY: drc-cover drc-cover-1ghz
+drc-cover: $(foreach level,$(DRC_LEVELS),drc-cover-$(level)) drc-cover-1ghz
+
+drc-cover-1ghz: $(foreach level,$(DRC_LEVELS_1GHZ),drc-cover-$(level))
 
 drc-cover-%: FORCE
 	@mkdir -p $(DRC_COVER)/$*

@@ -13,7 +13,8 @@ $(GRADE_SRC)/done: $(ECO_SRC)/done $(GRADE_RTL)
 	touch $@
 
 # flow settings of the grade by level
-GRADE_PARTITION_SETTINGS ?= PRE_FLOORPLAN_TCL=$(abspath flow/agg_partition/outline_released.tcl)
+GRADE_PARTITION_SETTINGS ?= PRE_FLOORPLAN_TCL=$(abspath flow/agg_partition/outline_released.tcl) \
+  PARTITION_MACRO_CLOCK_STAGGER=0.54
 GRADE_TOP_SETTINGS ?=
 
 # Both levels run through the same rules as release 1.1, on their own build
@@ -21,7 +22,7 @@ GRADE_TOP_SETTINGS ?=
 grade_make = $(MAKE) --no-print-directory \
   PARTITION=$(GRADE)/agg_partition \
   PARTITION_LEVEL=agg_partition_1ghz \
-  PARTITION_SCAN_DIR=build/checks/agg_partition_1ghz-scan-shift \
+  PARTITION_FLUSH_DIR=build/checks/agg_partition_1ghz-scan-shift \
   PARTITION_SOURCE=$(GRADE_SRC)/rtl \
   PARTITION_CONSTRAINTS=constraints/agg_partition_1ghz \
   PARTITION_FLOW_SETTINGS='SDC_FILE=$(abspath constraints/agg_partition_1ghz/flow.sdc) $(GRADE_PARTITION_SETTINGS)' \

@@ -45,3 +45,7 @@ drc_cover_3,agg_partition,drc,,,,,0 (44 of 44 register file windows; 88 of 88 wi
 drc_cover_3,agg_partition_eco,drc,,,,,0 (44 of 44 register file windows; 88 of 88 windows),,runs/drc_cover_3.rst
 drc_cover_3,agg_combiner_eco,drc,,,,,0 (1276 of 1276 earlier M4.W.3 markers rechecked),,runs/drc_cover_3.rst
 drc_cover_3,agg_combiner,drc,,,,,0 (17678 of 17678 earlier M4.W.3 markers rechecked; 36 of 36 seeds),,runs/drc_cover_3.rst
+agg_partition_1ghz_place_1,agg_partition_1ghz,place,37.7,0.0,4.8,2 (global route of the same run),0 (detailed route of the same run),2775,runs/agg_partition_1ghz_place_1.rst
+agg_combiner_1ghz_place_1,agg_combiner_1ghz,place,81.2,0.0,2.4,0 (global route of the same run),0 (detailed route of the same run),6266,runs/agg_combiner_1ghz_place_1.rst
+agg_partition_1ghz_signoff_1,agg_partition_1ghz,sign-off,29.0,0.0,4.8,0 (detailed route),0 (drc),2897.8,runs/agg_partition_1ghz_signoff_1.rst
+agg_partition_1ghz_signoff_1,agg_partition_1ghz,sign-off,33.3,0.0,5.4,0 (detailed route),0 (drc),2900.6,runs/agg_partition_1ghz_signoff_1.rst

@@ -46,6 +46,21 @@ agg_partition,setup_slack_ns,0.033312
 agg_partition,synth_cells,15909
 agg_partition,timed_endpoints,27411
 agg_partition,wire_length_um,146032
+agg_partition_1ghz,bench_cycles,4340
+agg_partition_1ghz,bench_ingress_per_kcycle,1000
+agg_partition_1ghz,bench_merge_per_kcycle,1000
+agg_partition_1ghz,cell_area_um2,2900.63
+agg_partition_1ghz,core_area_um2,3748.43
+agg_partition_1ghz,die_area_um2,7630.08
+agg_partition_1ghz,excepted_endpoints,0
+agg_partition_1ghz,exceptions,6
+agg_partition_1ghz,hold_slack_ns,0.005444
+agg_partition_1ghz,period_ns,1
+agg_partition_1ghz,power_mw,71.7489
+agg_partition_1ghz,setup_slack_ns,0.033304
+agg_partition_1ghz,synth_cells,16112
+agg_partition_1ghz,timed_endpoints,27561
+agg_partition_1ghz,wire_length_um,148244
 agg_partition_eco,bench_cycles,4340
 agg_partition_eco,bench_ingress_per_kcycle,1000
 agg_partition_eco,bench_merge_per_kcycle,1000

@@ -29,12 +29,19 @@ set top [expr {[$core yMax]}]
 foreach name [dict keys $::partition_macro_clocks] {
   set top [expr {min($top, [[[$block findInst $name] getBBox] yMin])}]
 }
+# A stagger of two rows sets a macro's second buffer and the branch buffer on
+# supply rails of their own, below the first buffers' rail, where the 1 GHz
+# grade drew the partition's worst static drop (0 keeps them in one row).
+set stagger 0
+if {[info exists ::env(PARTITION_MACRO_CLOCK_STAGGER)]} {
+  set stagger [expr {round($::env(PARTITION_MACRO_CLOCK_STAGGER) * $dbu)}]
+}
 set branch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PARTITION_MACRO_BRANCH_CELL)] macro_clock_branch_buffer]
 set branch_net [odb::dbNet_create $block macro_clock_branch]
 $branch_net setSigType CLOCK
 [$branch findITerm A] connect $trunk
 [$branch findITerm Y] connect $branch_net
-$branch setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {$top - 2 * $dbu}]
+$branch setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {$top - 2 * $dbu - 2 * $stagger}]
 $branch setPlacementStatus PLACED
 
 set cell [[ord::get_db] findMaster $::env(PARTITION_MACRO_CLOCK_CELL)]
@@ -42,6 +49,7 @@ set index 0
 dict for {name pins} $::partition_macro_clocks {
   set macro [$block findInst $name]
   set box [$macro getBBox]
+  set row 0
   foreach entry $pins {
     set buffer [odb::dbInst_create $block $cell macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]
@@ -49,9 +57,10 @@ dict for {name pins} $::partition_macro_clocks {
     [$buffer findITerm A] connect $branch_net
     [$buffer findITerm Y] connect $net
     [$macro findITerm [lindex $entry 0]] connect $net
-    $buffer setLocation [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}]
+    $buffer setLocation [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu - $row * $stagger}]
     $buffer setPlacementStatus PLACED
     incr index
+    incr row
   }
 }
 utl::report "tree: $index macro clock pins on [$trunk getName] through [$branch getName]"
