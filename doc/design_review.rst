@@ -162,3 +162,56 @@ current RTL or layout. Runs are those of the top-level testbench
      - ``registers`` (start while a merge runs, start during XFER),
        ``random``
      - covered
+
+1 GHz grade
+-----------
+
+The plan of the 1 GHz grade was read in the same way by a reviewer who had
+not written it, against the budgets, with the grade's limits beside the
+900 MHz ones and the release's run records. The specification's section
+Speed grade 1 GHz carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The testbench runs the fabric clock at twice the core period, and
+       every bench, gate simulation and power run takes the core period.
+       At 1000 ps the fabric clock runs at 2000 ps, so constraints and a
+       design file that state 2222 ps fail the bench's clock check and
+       leave power and drop without a workload.
+     - high
+     - The grade's constraints and design file time ``fab_clk`` at
+       2000 ps, within the 2222 ps limit and faster than 450 MHz.
+     - the grade's ``bench``, ``gatesim`` and ``power`` checks at 1000 ps;
+       fabric setup and AHB-Lite budgets in the grade's flat timing
+     - covered
+   * - G2
+     - Release 1.1's pop loop had +33.3 ps at 1111 ps, about -78 ps at
+       1000 ps if its delay stays, and its worst paths were already mostly
+       SLVT, so a threshold swap cannot recover it.
+     - high
+     - Synthesis and placement of both levels at 1000 ps come first, and
+       any change to the compare is planned from their paths.
+     - runs/agg_partition_1ghz_place_1.rst (the loop meets at +37.7 ps
+       placed and +16.4 ps routed, with 11 cells that are not SLVT); the
+       grade's partition sign-off, setup +33.3 ps
+     - covered
+   * - G3
+     - The top's own one-cycle loops were left out: the final merge
+       compare (+62.0 ps at 1111 ps, about -49 ps at 1000 ps) and the
+       reducer's 64-bit sum (about -22 ps), both needed every cycle for
+       the throughput goal.
+     - medium
+     - The top gets the same trial, and the classes name both loops.
+     - runs/agg_combiner_1ghz_place_1.rst; the grade's top sign-off and
+       its throughput goals at 1000 per kcycle
+     - open
+

@@ -13,8 +13,14 @@ $(GRADE_SRC)/done: $(ECO_SRC)/done $(GRADE_RTL)
 	touch $@
 
 # flow settings of the grade by level
+# The partition's repair aims 20% under the slew limit. Some port buffers
+# stand at the payload's end of the band and drive a long wire to the pin
+# edge. With the top's load on it, out_data[230] reached 0.360 ns at SS
+# against 0.32 in every placement, though the top's wire to its own buffer
+# was 1.4 um long.
 GRADE_PARTITION_SETTINGS ?= PRE_FLOORPLAN_TCL=$(abspath flow/agg_partition/outline_released.tcl) \
-  PARTITION_MACRO_CLOCK_STAGGER=0.54
+  PARTITION_MACRO_CLOCK_STAGGER=0.54 \
+  SLEW_MARGIN=20
 GRADE_TOP_SETTINGS ?=
 
 # Both levels run through the same rules as release 1.1, on their own build

@@ -58,6 +58,22 @@ Power              71.75 mW         71.75 mW
 Verdict            FAIL (ir)        PASS
 ================== ================ ================
 
+Third run
+---------
+
+The top's first sign-off run then failed on the slew at the partitions'
+``out_data[230]`` pins (runs/agg_combiner_1ghz_signoff_1.rst). The cause lies
+in the partition, whose repair now aims 20% under the slew limit
+(``SLEW_MARGIN`` of the grade's settings). The partition was taken again
+from placement and signed off whole with ``--record``::
+
+  figures: ... cell_area_um2=2895.2 ... power_mw=71.816 period_ns=1 setup_slack_ns=0.035672 hold_slack_ns=0.002647 ...
+  SIGNOFF PASS agg_partition_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +35.7 ps and hold +2.6 ps (at FF), and the drop 0.58% on VDD and
+0.53% on VSS. The hold margin is as small as release 1.1's late change had
+(+2.7 ps).
+
 The drop figures rest on the register files' Liberty power and the locked
 3 mW each, and on their typical-only view, so they are estimates.
 

@@ -15,6 +15,22 @@ agg_combiner,setup_slack_ns,0.082943
 agg_combiner,synth_cells,26932
 agg_combiner,timed_endpoints,87407
 agg_combiner,wire_length_um,348018
+agg_combiner_1ghz,bench_cycles,4340
+agg_combiner_1ghz,bench_ingress_per_kcycle,1000
+agg_combiner_1ghz,bench_merge_per_kcycle,1000
+agg_combiner_1ghz,cell_area_um2,6531.48
+agg_combiner_1ghz,core_area_um2,8224.68
+agg_combiner_1ghz,die_area_um2,42613.6
+agg_combiner_1ghz,excepted_endpoints,1908
+agg_combiner_1ghz,exceptions,23
+agg_combiner_1ghz,hold_slack_ns,0.008919
+agg_combiner_1ghz,max_delays_ns,13
+agg_combiner_1ghz,period_ns,1
+agg_combiner_1ghz,power_mw,297.211
+agg_combiner_1ghz,setup_slack_ns,0.048407
+agg_combiner_1ghz,synth_cells,25713
+agg_combiner_1ghz,timed_endpoints,87407
+agg_combiner_1ghz,wire_length_um,349491
 agg_combiner_eco,bench_cycles,4340
 agg_combiner_eco,bench_ingress_per_kcycle,1000
 agg_combiner_eco,bench_merge_per_kcycle,1000
@@ -49,18 +65,18 @@ agg_partition,wire_length_um,146032
 agg_partition_1ghz,bench_cycles,4340
 agg_partition_1ghz,bench_ingress_per_kcycle,1000
 agg_partition_1ghz,bench_merge_per_kcycle,1000
-agg_partition_1ghz,cell_area_um2,2900.63
+agg_partition_1ghz,cell_area_um2,2895.22
 agg_partition_1ghz,core_area_um2,3748.43
 agg_partition_1ghz,die_area_um2,7630.08
 agg_partition_1ghz,excepted_endpoints,0
 agg_partition_1ghz,exceptions,6
-agg_partition_1ghz,hold_slack_ns,0.005444
+agg_partition_1ghz,hold_slack_ns,0.002647
 agg_partition_1ghz,period_ns,1
-agg_partition_1ghz,power_mw,71.7489
-agg_partition_1ghz,setup_slack_ns,0.033304
+agg_partition_1ghz,power_mw,71.8155
+agg_partition_1ghz,setup_slack_ns,0.035672
 agg_partition_1ghz,synth_cells,16112
 agg_partition_1ghz,timed_endpoints,27561
-agg_partition_1ghz,wire_length_um,148244
+agg_partition_1ghz,wire_length_um,147564
 agg_partition_eco,bench_cycles,4340
 agg_partition_eco,bench_ingress_per_kcycle,1000
 agg_partition_eco,bench_merge_per_kcycle,1000
