@@ -213,5 +213,5 @@ Speed grade 1 GHz carries each fix.
      - The top gets the same trial, and the classes name both loops.
      - runs/agg_combiner_1ghz_place_1.rst; the grade's top sign-off and
        its throughput goals at 1000 per kcycle
-     - open
+     - covered
 
