@@ -54,6 +54,8 @@ help:
 	@echo "layouts-1ghz                both levels of the 1 GHz grade from the sources to GDS"
 	@echo "signoff-1ghz                the 1 GHz grade's layouts, sign-off and checks alone"
 	@echo "release-1-1-unchanged       release 1.1's layouts, netlists and flat timing against its release run"
+	@echo "handoff-1ghz                hand-off views of the 1 GHz grade alone"
+	@echo "drc-cover-1ghz              DRC runs with further seeds over the 1 GHz grade's windows"
 	@echo "ci                          everything that CI runs"
 
 # testbench and sign-off configuration

@@ -76,11 +76,11 @@ handoff: agg_partition-final agg_partition-views agg_combiner-final eco \
 # The 1 GHz grade has a folder of its own. Its constraints source release
 # 1.1's, so both folders are copied, and its sources carry the late change's
 # patch.
-GRADE_HANDOFF := $(HANDOFF)/1ghz
-GRADE_PARTITION := $(GRADE)/agg_partition
-GRADE_PARTITION_RESULTS := $(GRADE_PARTITION)/results/asap7/agg_partition/base
-GRADE_TOP := $(GRADE)/agg_combiner
-GRADE_TOP_RESULTS := $(GRADE_TOP)/results/asap7/agg_combiner/base
+GRADE_HANDOFF = $(HANDOFF)/1ghz
+GRADE_PARTITION = $(GRADE)/agg_partition
+GRADE_PARTITION_RESULTS = $(GRADE_PARTITION)/results/asap7/agg_partition/base
+GRADE_TOP = $(GRADE)/agg_combiner
+GRADE_TOP_RESULTS = $(GRADE_TOP)/results/asap7/agg_combiner/base
 
 .PHONY: handoff-1ghz
 handoff-1ghz: layouts-1ghz agg_combiner_1ghz-top-views
