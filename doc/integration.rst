@@ -202,3 +202,64 @@ The block is fed from bumps at a pitch of 40 um for each rail, the rails
 offset by 20 um, with 16 um pads that land on the M9 straps of their rail.
 The drop figures assume this array and pad size. The static IR-drop limit of 3% is shared as 1.0% inside the partitions
 and 2.0% in the top's grid.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is the same block with the late change's function, closed
+at a ``core_clk`` of 1000 ps (specification, section Speed grade 1 GHz). Its
+outline, pins, pin order, supply pins and abstract are release 1.1's: the
+partition's abstract is byte for byte the late change's, and the top's has
+the same outline and pins, so the grade drops into the same chip floorplan.
+``fab_clk`` is timed at 2000 ps and needs no phase relation to ``core_clk``.
+The reset rules, link partner, software, test and power rules above hold
+unchanged.
+
+``make handoff`` puts the grade's views in build/handoff/1ghz/, with the same
+files as the folders above for each level and the late change's RTL patch
+that its sources carry. Each level's constraints/ folder holds the grade's
+constraint files and release 1.1's, which they source, in two folders of
+their own (agg_partition_1ghz and agg_partition at the partition). The top's
+I/O budgets are those of release 1.1 in absolute time (500 ps in on ingress
+and ``egr_ready``, 445 ps out on credit and egress, 1000 ps on AHB-Lite),
+which leaves the block 465 ps of each input's period and 520 ps of each
+output's. The partition's port budgets are 300 ps at each side of the pin
+(specification, section Speed grade 1 GHz, Port budgets).
+
+The clock arrival of the grade, read in the same way as the tables above, by
+the ``make flat-timing`` step on the grade's sign-off outputs (runs/release_1_2.rst):
+
+========================= ======= ======== ========= ====== ======== ========= ======
+\                         \       SS                        FF
+------------------------- ------- ------------------------- -------------------------
+Top, ``core_clk``         Pins    Least    Greatest  Skew   Least    Greatest  Skew
+========================= ======= ======== ========= ====== ======== ========= ======
+top registers             11,486  282.3    361.5     79.2   152.7    207.7     55.0
+u_part0 clock pin         1       130.0    152.1     22.1   75.3     87.7      12.4
+u_part0 registers         4,100   274.6    351.4     76.8   155.5    204.2     48.7
+u_part0 register files    16      298.4    360.0     61.6   171.0    212.4     41.4
+u_part1 clock pin         1       130.1    152.2     22.1   75.4     87.8      12.4
+u_part1 registers         4,100   274.7    351.6     76.8   155.6    204.4     48.7
+u_part1 register files    16      298.5    360.1     61.6   171.2    212.6     41.4
+u_part2 clock pin         1       125.4    146.3     20.9   70.7     82.1      11.4
+u_part2 registers         4,100   270.1    345.8     75.7   151.0    198.7     47.7
+u_part2 register files    16      293.9    354.4     60.5   166.5    206.9     40.4
+u_part3 clock pin         1       125.2    146.1     20.9   70.5     81.9      11.3
+u_part3 registers         4,100   269.8    345.4     75.6   150.7    198.4     47.6
+u_part3 register files    16      293.6    354.0     60.4   166.2    206.5     40.3
+all                       27,950  269.8    361.5     91.7   150.7    212.6     61.9
+========================= ======= ======== ========= ====== ======== ========= ======
+
+========================= ======= ======== ========= ====== ======== ========= ======
+\                         \       SS                        FF
+------------------------- ------- ------------------------- -------------------------
+Grade                     Pins    Least    Greatest  Skew   Least    Greatest  Skew
+========================= ======= ======== ========= ====== ======== ========= ======
+top, ``fab_clk``          298     117.9    142.0     24.1   61.3     74.7      13.3
+partition registers       4,100   156.0    213.2     57.2   86.2     123.7     37.5
+partition register files  16      179.8    221.8     42.0   101.7    131.8     30.1
+partition, all            4,116   156.0    221.8     65.8   86.2     131.8     45.6
+========================= ======= ======== ========= ====== ======== ========= ======
+
+All times are in ps. The partition rows are timed on the partition alone
+from its ``core_clk`` pin, the others from the top's clock ports.

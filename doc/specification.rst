@@ -611,7 +611,8 @@ Port budgets
 The top's ports keep their budgets in absolute time: ingress and ``egr_ready``
 500 ps in, credit and egress 445 ps out, AHB-Lite 1000 ps in and out. At
 1000 ps this leaves 465 ps of the period inside the top behind each input
-port and 520 ps ahead of each output port, less the setup uncertainty.
+port and 520 ps ahead of each output port, once the setup uncertainty is
+taken out.
 
 The partition's budgets are derived again for 1000 ps. None of the parts of
 the 300 ps allowance scales with the period: the top flop's clock to Q (about
@@ -643,11 +644,24 @@ floorplan takes release 1.1's outline (die 102.762 x 74.250 um, core
 starting utilization is 52.6% rather than 53%. The top takes the routed grade
 partition's own abstract and timing views.
 
+Two more partition settings differ from release 1.1's. The register files'
+clock buffers stand in three rows of their own below the macro row, a
+macro's second buffer two rows below its first and the branch buffer four
+rows below, so that their current spreads over three VSS rails and as many
+VDD rails. With all of them in one row, the VSS drop reached 1.034% at 1 GHz,
+over the partition's 1.0% share. The repair aims 20% under the slew limit, because
+some port buffers stand at the payload's end of the band and their long
+wires to the pin edge took an output pin to 0.36 ns at the top, against
+0.32 ns (runs/agg_partition_1ghz_signoff_1.rst,
+runs/agg_combiner_1ghz_signoff_1.rst). The top's settings are release
+1.1's.
+
 Synthesis maps from LVT, RVT and SLVT, with every flop in LVT, and each
 repair stage (after placement, after the tree, after global routing) may use
-all three. No stage needs SLVT barred: the trial runs put the SLVT share at
+all three. No stage needs SLVT barred. The trial runs put the SLVT share at
 1.5% in the partition and 4.9% in the top (runs/agg_partition_1ghz_place_1.rst,
-runs/agg_combiner_1ghz_place_1.rst).
+runs/agg_combiner_1ghz_place_1.rst), and the signed-off layouts at 1.3% and
+2.3% (runs/release_1_2.rst).
 
 The plan scaled release 1.1's routed slacks to 1000 ps and expected the
 partition's pop loop near -78 ps and the top's final merge and reducer near
@@ -655,4 +669,4 @@ partition's pop loop near -78 ps and the top's final merge and reducer near
 through routing, met every class instead: synthesis and repair aimed at the
 tighter clock build faster compare and sum paths. The loops therefore keep
 their RTL, and the grade's RTL is the late change's. The figures are in the
-trial records above.
+trial records named above.

@@ -213,3 +213,25 @@ before a reset of the minimum 16 cycles ends, so no port shows it.
 No mutant was drawn that removes the credit return itself. A missing or
 doubled return would hang or overfill the ``duplicate_credits`` case, which is
 argued here and not shown by a mutant.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is proven by the same bench with the late change's patch,
+unchanged, on the late change's RTL, which the grade builds from synthesis
+(specification, section Speed grade 1 GHz). Its sign-off configurations run
+every bench run, gate simulation and power workload at the grade's period
+of 1000 ps, with the fabric clock at 2000 ps. The grade adds no RTL of its
+own, so the designs that the bench sees are the late change's, and no
+equivalence between two RTL versions is needed: the sign-off command's
+``equiv`` and ``rtl`` checks compare each level's routed netlist with that
+RTL.
+
+In the grade's sign-off runs (runs/agg_partition_1ghz_signoff_1.rst,
+runs/agg_combiner_1ghz_signoff_1.rst) the top's bench, goals (1000 and
+1000), coverage (lines 507 of 507, branches 188 of 188) and mutants (28 of
+30, control 20 of 20) pass, and so do the partition's coverage (lines 199 of
+199, branches 49 of 49) and mutants (28 of 30, control 19 of 20). The
+default draws are the same as the late change's, and so are their survivors
+(above). Since the bench is held as it is for the grade, these survivors get
+no new test here and stay listed as they are.

@@ -52,3 +52,4 @@ agg_partition_1ghz_signoff_1,agg_partition_1ghz,sign-off,33.3,0.0,5.4,0 (detaile
 agg_partition_1ghz_signoff_1,agg_partition_1ghz,sign-off,35.7,0.0,2.6,0 (detailed route),0 (drc),2895.2,runs/agg_partition_1ghz_signoff_1.rst
 agg_combiner_1ghz_signoff_1,agg_combiner_1ghz,sign-off,48.4,0.0,8.9,0 (detailed route),0 (drc),6531.5,runs/agg_combiner_1ghz_signoff_1.rst
 agg_combiner_1ghz_signoff_1,agg_combiner_1ghz,sign-off,61.9,0.0,8.1,0 (detailed route),0 (drc),6548.9,runs/agg_combiner_1ghz_signoff_1.rst
+agg_combiner_1ghz_signoff_1,agg_combiner_1ghz,route (top slew margin not kept),24.6,0.0,,not read,not read,,runs/agg_combiner_1ghz_signoff_1.rst
