@@ -53,3 +53,7 @@ agg_partition_1ghz_signoff_1,agg_partition_1ghz,sign-off,35.7,0.0,2.6,0 (detaile
 agg_combiner_1ghz_signoff_1,agg_combiner_1ghz,sign-off,48.4,0.0,8.9,0 (detailed route),0 (drc),6531.5,runs/agg_combiner_1ghz_signoff_1.rst
 agg_combiner_1ghz_signoff_1,agg_combiner_1ghz,sign-off,61.9,0.0,8.1,0 (detailed route),0 (drc),6548.9,runs/agg_combiner_1ghz_signoff_1.rst
 agg_combiner_1ghz_signoff_1,agg_combiner_1ghz,route (top slew margin not kept),24.6,0.0,,not read,not read,,runs/agg_combiner_1ghz_signoff_1.rst
+release_1_2,agg_partition_1ghz,sign-off,35.7,0.0,2.6,0 (detailed route),0 (drc),2895.2,runs/release_1_2.rst
+release_1_2,agg_combiner_1ghz,sign-off,61.9,0.0,8.1,0 (detailed route),0 (drc),6548.9,runs/release_1_2.rst
+drc_cover_1ghz,agg_partition_1ghz,drc,,,,,0 (88 of 88 windows; 20 runs),,runs/drc_cover_1ghz.rst
+drc_cover_1ghz,agg_combiner_1ghz,drc,,,,,0 (115 of 115 own-wire windows; 212 of 459; 12 runs),,runs/drc_cover_1ghz.rst

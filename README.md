@@ -3,18 +3,41 @@
 Willowherb-AGG is the sort-merge partial-aggregate combiner of a query-offload
 SmartNIC. It merges key-sorted runs from 64 senders into one aggregate per
 distinct key, in ascending key order, at one record a cycle. It is built in
-ASAP7 for a 900 MHz core clock as a top level, `agg_combiner`, around four
-placements of one hardened partition, `agg_partition`, each holding eight
-two-port SRAM macros (32 in all).
+ASAP7 as a top level, `agg_combiner`, around four placements of one hardened
+partition, `agg_partition`, each holding eight two-port SRAM macros (32 in
+all), in two speed grades on one outline: 900 MHz (release 1.1, frozen and
+with the late change) and 1 GHz (release 1.2, with the late change's
+function).
 
 ![The routed die: four partitions with their rows of eight register files, the spine between them, the 10 um channels and the pin fields](runs/agg_combiner_overview.png)
 
 The picture is drawn by `make agg_combiner-overview` from the routed DEFs
 (`flow/agg_combiner/overview.py`), with the power grid left out.
 
+**Release 1.2, commit 50b0f41: the 1 GHz grade is signed off at both
+levels, and release 1.1 stays signed off.** One `make signoff` run from a
+clean checkout of 50b0f41 gives `SIGNOFF PASS` for all six configurations
+and passes every own check (runs/release_1_2.rst). The grade
+(`agg_partition_1ghz`, `agg_combiner_1ghz`) closes the same RTL as the late
+change at a core clock of 1000 ps, on release 1.1's outline, pins, pin order
+and macro row, so that it drops into the same top floorplan. It needed no
+RTL change: the trial at 1000 ps met every path class once synthesis and
+repair aimed at the tighter clock (runs/agg_partition_1ghz_place_1.rst,
+runs/agg_combiner_1ghz_place_1.rst). Two layout changes made it sign off: the
+register files' clock buffers are staggered over three supply rails, which
+took the partition's VSS drop from 1.034% to 0.61% (0.53% as released), and the partition's
+repair aims 20% under the slew limit, which closed the slew at its output
+pins in the top (runs/agg_partition_1ghz_signoff_1.rst,
+runs/agg_combiner_1ghz_signoff_1.rst). Release 1.1's final DEFs, netlists
+and flat timing outputs in the same run are byte-identical to its own
+release run (`make release-1-1-unchanged`). The DRC runs over the grade's
+remaining windows are in runs/drc_cover_1ghz.rst. The hold margins at FF are
+small (+2.6 ps in the grade's partition and flat), and figures through the
+register files rest on their typical-only view and are estimates.
+
 **Release 1.1, commit b816cdd: signed off at every level.** Every figure
-below comes from one `make signoff` run from a clean checkout of b816cdd
-(runs/release_1_1.rst), unless the row names another run. Closed: the
+in the first table comes from one `make signoff` run from a clean checkout
+of b816cdd (runs/release_1_1.rst), unless the row names another run. Closed: the
 partition, the top, the late change's partition and the late change's top
 each give `SIGNOFF PASS`, and each passes the release bars (`--release`);
 flat timing across both levels meets setup and hold in every mode and
@@ -25,15 +48,16 @@ which redraws the V4 joins onto the register files' supply pins so that they
 are legal without the register files' own metal
 (runs/agg_partition_landings_1.rst); that closed the top's one open DRC
 rule, M4.W.3. The DRC runs made again over every window that the stage
-changed all pass (runs/drc_cover_3.rst). No target is open. The hold margins
+changed all pass (runs/drc_cover_3.rst). The hold margins
 at FF are small (+2.7 ps in the late change's partition, +2.6 ps flat), and
 the figures through the register files rest on their typical-only view and
 are estimates. The RTL is frozen at commit 38c3ead, with the partition pin
 order (`flow/pin_order.tcl`) and the top's 104-bit scan ports. The late
 change (duplicate drop) is an ECO on the frozen routed partition
-(runs/agg_partition_eco_1.rst).
+(runs/agg_partition_eco_1.rst). Release 1.1 stays buildable from b816cdd,
+and from later commits, which rebuild it unchanged.
 
-The table gives every target of the requirements. "Release" is that run;
+The first table gives every target of the requirements at 900 MHz. "Release" is release 1.1's run;
 flat timing is its `make flat-timing` step (scripts/flat_timing), and hold
 is given at SS and FF.
 
@@ -77,6 +101,34 @@ partition limits add, where the requirement takes 3 mW a macro. Power, drop
 and timing through the SRAMs rest on their typical-only view and are
 estimates; the SRAM arcs are derated 10%.
 
+The second table gives the 1 GHz grade's targets (the specification's
+section Speed grade 1 GHz) against release 1.2's `make signoff` run of
+50b0f41 (runs/release_1_2.rst); targets that the grade shares with release
+1.1 keep their limits.
+
+| Target, 1 GHz grade | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Ingress and merge throughput, keys spread evenly | 1000 per kcycle each | 1000 and 1000 | release 1.2, top `goals` | 50b0f41 |
+| Core clock setup at SS (1000 ps, 5% OCV, 35 ps uncertainty) | >= 0 | partition +35.7 ps, top +61.9 ps, flat +35.0 ps | release 1.2 | 50b0f41 |
+| Core clock hold (8 ps uncertainty), SS / FF | >= 0 | partition +11.6 / +2.6 ps, top +26.5 / +8.1 ps, flat +26.3 / +2.6 ps | release 1.2 | 50b0f41 |
+| Fabric clock (2000 ps, asynchronous): setup SS, hold SS / FF | >= 0 | flat +128.6 ps, +30.1 / +8.8 ps; `crossings` passes | release 1.2, flat `clock_slack.txt` | 50b0f41 |
+| Ingress budget (500 ps in): setup SS, hold SS / FF | >= 0 | +180.3 ps, +45.4 / +23.5 ps | release 1.2, flat `port_slack.txt` | 50b0f41 |
+| Credit budget (445 ps out) | >= 0 | +114.9 ps, +207.4 / +114.1 ps | same | 50b0f41 |
+| Egress budget (445 ps out, 500 ps on `egr_ready`) | >= 0 | +67.4 ps, +38.4 / +25.0 ps | same | 50b0f41 |
+| AHB-Lite budget (1000 ps in and out) | >= 0 | +250.9 ps, +34.9 / +10.9 ps | same | 50b0f41 |
+| Shift and capture modes (10 ns) | >= 0 | flat setup +4,933 ps, hold +26.5 / +2.6 ps | release 1.2 | 50b0f41 |
+| Latency: five cycles in the partition, six more at the top | <= 5, <= 6 cycles | held by the assertions `pop_to_output` and `egress_latency` in every testbench run | release 1.2, `bench` and `gatesim` | 50b0f41 |
+| Cells as placed | about 117,000 | partition 18,629 each, top 32,554, all levels 107,070 (logic cells 16,094 / 25,690 / 90,066) | release 1.2, `placement` and `levels` | 50b0f41 |
+| Scan chains | <= 320 flops | 104 chains (40 top, 64 partition), longest 296, all flushed | release 1.2, `make agg_combiner-scan-shift` | 50b0f41 |
+| Outline, pins, pin order, register files | release 1.1's | partition outline, pins and pin order by the `frozen` check against the late change's partition; abstract byte for byte the same; 8 register files unmoved (`scripts/macros_unmoved`); die 7,630.08 and 42,613.6 um2 | release 1.2 | 50b0f41 |
+| Partition utilization at start | 53% | 52.6% on release 1.1's core (runs/agg_partition_1ghz_place_1.rst) | trial | fde7486 |
+| Routing layers, channels | as release 1.1 | partition M2 to M5, grid M6; top M2 to M7, grid M8 and M9; channels 9.99 um | release 1.2, `routing`, floorplan checks | 50b0f41 |
+| SLVT share | <= 32% of cells | partition 1.3%, top 2.3% | release 1.2, `make vt-share` | 50b0f41 |
+| Static IR drop: partition / top / both levels | 1.0% / 2.0% / 3% | VDD 0.58% / 1.42% / 2.00%, VSS 0.53% / 1.83% / 2.36% | release 1.2, `ir`, `make ir-sum` | 50b0f41 |
+| Sign-off, partition / top | SIGNOFF PASS | PASS (30 checks) / PASS (30 checks), and under `--release` | runs/release_1_2.rst | 50b0f41 |
+| DRC over the grade's windows | every partition window; every top window with the top's own signal wires | partition 88 of 88 (20 runs), top 115 of 115 (12 runs); every run passes | runs/drc_cover_1ghz.rst, `make drc-cover-1ghz` | 50b0f41 layouts |
+| Release 1.1 unchanged | byte-identical | final DEFs, netlists and flat timing outputs of all four 900 MHz configurations equal release 1.1's run; all four give SIGNOFF PASS | release 1.2, `make release-1-1-unchanged` | 50b0f41 |
+
 ## Documents
 
 - `doc/specification.rst`: function, pipeline, clocks, resets, test modes and
@@ -90,7 +142,7 @@ estimates; the SRAM arcs are derated 10%.
   and skew, resets, link partner and software rules for chip integration.
 - `runs/`: the table of runs (`runs/runs.csv`), the recorded sign-off figures
   (`runs/signoff.csv`) and a record of each run that decided something, the
-  releases among them (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
+  releases among them (`runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`).
 
 ## Building and checking
 
@@ -105,13 +157,15 @@ open today.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (`.ci/run`): the testbench with its throughput figures, coverage and mutants at both levels, the partition from synthesis through placement with its placed-design, floorplan, SLVT and equivalence checks, the early sign-off run of both levels, the four-state reset check and the partition's scan flush. It closes with a count of passed and failed steps. |
-| `make layouts` | Both levels from the sources to GDS, the partition first, then the late change (`make eco`). |
+| `make ci` | What CI runs (`.ci/run`): the testbench with its throughput figures, coverage and mutants at both levels, the testbench of the 1 GHz grade at both levels, the partition from synthesis through placement with its placed-design, floorplan, SLVT and equivalence checks, the early sign-off run of both levels, the four-state reset check and the partition's scan flush. It closes with a count of passed and failed steps. |
+| `make layouts` | Both levels from the sources to GDS, the partition first, then the late change (`make eco`), then the 1 GHz grade (`make layouts-1ghz`). |
 | `make eco` | The late change: the RTL patch in `eco/` applied to a copy of the sources, the changed partition synthesized and taken on by the frozen routed partition, its views, and the frozen top merged around it. |
-| `make handoff` | GDS, DEF, database, abstract, timing views by corner, netlist, parasitics and constraints of both levels and of the late change, in `build/handoff`. |
-| `make signoff` | `make layouts`, the whole sign-off run of both levels, then flat timing across both levels, the scan flush of all 104 chains, the landing stage's GDS check (`make agg_partition-landings-check`), the sum of both levels' IR drop, the SLVT share, the floorplan checks and the four-state reset check; then the same for the late change. It closes with a count of passed and failed steps. |
-| `make drc-cover` | The sign-off command's DRC alone with further seeds on both partitions and both tops, over every window that the landing stage changed (runs/drc_cover_3.rst); outside CI and `make signoff`. |
+| `make handoff` | GDS, DEF, database, abstract, timing views by corner, netlist, parasitics and constraints of both levels, of the late change and of the 1 GHz grade (in its own folder, `build/handoff/1ghz`), in `build/handoff`. |
+| `make signoff` | `make layouts`, the whole sign-off run of both levels, then flat timing across both levels, the scan flush of all 104 chains, the landing stage's GDS check (`make agg_partition-landings-check`), the sum of both levels' IR drop, the SLVT share, the floorplan checks and the four-state reset check; then the same for the late change; then the comparison of release 1.1's outputs with its release run (`make release-1-1-unchanged`); then the same checks for the 1 GHz grade, with the grade's register files held where release 1.1 has them. It closes with a count of passed and failed steps. |
+| `make signoff-1ghz` | The 1 GHz grade alone: its layouts (`make layouts-1ghz`), the whole sign-off run of both its levels and the checks across them. |
+| `make drc-cover` | The sign-off command's DRC alone with further seeds on both partitions and both tops, over every window that the landing stage changed (runs/drc_cover_3.rst), and on the 1 GHz grade over every window of its partition and every window with its top's own wires (`make drc-cover-1ghz`, runs/drc_cover_1ghz.rst); outside CI and `make signoff`. |
 | `make bench` | The testbench, coverage and mutant checks of both levels. |
+| `make bench-1ghz` | The testbench of both levels of the 1 GHz grade at its period. |
 | `make help` | Every target. |
 
 `build/` holds every generated file and is not committed.
