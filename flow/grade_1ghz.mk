@@ -1,15 +1,12 @@
 GRADE := build/1ghz
 GRADE_SRC := $(GRADE)/src
-GRADE_RTL := $(sort $(wildcard rtl_1ghz/*/*.sv))
 
-# The grade is built from the late change's sources, with the grade's own
-# modules in place of the same files.
-$(GRADE_SRC)/done: $(ECO_SRC)/done $(GRADE_RTL)
+# The grade is built from a copy of the late change's sources, which its
+# design files name. It has no RTL of its own.
+$(GRADE_SRC)/done: $(ECO_SRC)/done
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE)
 	cp -r $(ECO_SRC) $(GRADE_SRC)
-	rm $(GRADE_SRC)/done
-	for module in $(GRADE_RTL); do cp $$module $(GRADE_SRC)/rtl/$${module#rtl_1ghz/} || exit 1; done
 	touch $@
 
 # flow settings of the grade by level
