@@ -52,6 +52,14 @@ checkout after the run, on the same layouts::
 Both reports say ``"release": true``, with the same figures as the run
 above (setup +35.7 and +61.9 ps, hold +2.6 and +8.1 ps).
 
+CI
+--
+
+``.ci/run`` with an empty HOME, which now also runs the lock, design and
+bench checks of both grade configurations, passed on fresh clones of 50b0f41
+(13 passed, 0 failed, 11.4 minutes), of e3a35c3 before it (10.6 minutes) and
+of be74dd0, the last commit that changes a build rule (11.6 minutes).
+
 The late change and the grade
 -----------------------------
 
