@@ -58,3 +58,21 @@ runs/agg_combiner_1ghz_overview.png: $(GRADE)/agg_combiner/final/agg_combiner.de
 	  -rd partition_def=$(GRADE)/agg_partition/final/agg_partition.def \
 	  -rd lefs='$(KIT_LEFS) $(GRADE)/top_views/agg_partition.lef' -rd target=$@ -r flow/agg_combiner/overview.py \
 	  > $(GRADE)/overview.log 2>&1 || (tail -20 $(GRADE)/overview.log; exit 1)
+
+# metal revision of the grade
+# Its function is the grade's with the changes in eco/metal applied to a copy,
+# the register transfer level change first and then the bench's.
+METAL := $(GRADE)/metal
+METAL_SRC := $(METAL)/src
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+
+$(METAL_SRC)/done: $(GRADE_SRC)/done $(METAL_PATCHES)
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL)
+	cp -r $(GRADE_SRC) $(METAL_SRC)
+	rm -f $(METAL_SRC)/done
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: metal-sources
+metal-sources: $(METAL_SRC)/done
