@@ -15,15 +15,27 @@ $(GRADE_SRC)/done: $(ECO_SRC)/done
 # after global routing may use all three (ASAP7_USE_VT of each level's
 # config). The signed-off grade has 1.3% SLVT in the partition and 2.3% in
 # the top, against 32% allowed, so no stage bars SLVT.
-# The partition's repair aims 20% under the slew limit. Some port buffers
-# stand at the payload's end of the band and drive a long wire to the pin
-# edge. With the top's load on it, out_data[230] reached 0.360 ns at SS
-# against 0.32 in every placement, though the top's wire to its own buffer
-# was 1.4 um long.
+# Every port register and its port buffer stand in a strip at the pin edge,
+# 12 um wide: the 574 port registers (SDFHx1, 0.36 um2) and their buffers
+# take about 250 um2, and with the leaf clock buffers, hold buffers and spare
+# groups that share the strip, at the placement density of 0.62 over the
+# 38.5 um band, that is about 12 um. The payload register that feeds the
+# output registers stands in a 6 um column halfway to the register files. The
+# spare groups stand on a grid of three columns and two rows over the band,
+# with extra groups at the strip and beside the status counters.
 GRADE_PARTITION_SETTINGS ?= PRE_FLOORPLAN_TCL=$(abspath flow/agg_partition/outline_released.tcl) \
   PARTITION_MACRO_CLOCK_STAGGER=0.54 \
-  SLEW_MARGIN=20
-GRADE_TOP_SETTINGS ?=
+  PRE_GLOBAL_PLACE_TCL=$(abspath flow/agg_partition/pin_strip.tcl) \
+  POST_GLOBAL_PLACE_TCL=$(abspath flow/agg_partition/place_finish.tcl) \
+  PARTITION_PIN_STRIP=12 \
+  PARTITION_PAYLOAD_COLUMN=6 \
+  PARTITION_SPARE_COLUMNS=3 \
+  PARTITION_SPARE_ROWS=2
+# The top's spare groups stand on a grid of two columns and seven rows along
+# the spine.
+GRADE_TOP_SETTINGS ?= POST_GLOBAL_PLACE_TCL=$(abspath flow/agg_combiner/place_finish.tcl) \
+  TOP_SPARE_COLUMNS=2 \
+  TOP_SPARE_ROWS=7
 
 # Both levels run through the same rules as release 1.1, on their own build
 # folders, sources and constraints.
@@ -76,3 +88,115 @@ $(METAL_SRC)/done: $(GRADE_SRC)/done $(METAL_PATCHES)
 
 .PHONY: metal-sources
 metal-sources: $(METAL_SRC)/done
+
+# the patched partition, synthesized again as the reference for equivalence
+METAL_PARTITION := $(METAL)/agg_partition
+METAL_RESULTS := $(METAL_PARTITION)/results/asap7/agg_partition/base
+METAL_PARTITION_RTL = $(METAL_SRC)/rtl/agg_pkg.sv $(sort $(wildcard $(METAL_SRC)/rtl/lib/*.sv)) \
+  $(sort $(wildcard $(METAL_SRC)/rtl/partition/*.sv))
+GRADE_BASE_RESULTS := $(GRADE)/agg_partition/results/asap7/agg_partition/base
+
+$(METAL_PARTITION)/synth/agg_partition.v: $(METAL_PARTITION)/synth/done ;
+
+$(METAL_PARTITION)/synth/done: $(METAL_SRC)/done $(sort $(wildcard constraints/agg_partition/*.sdc constraints/agg_partition_1ghz/*.sdc)) tools/synth.tcl
+	mkdir -p $(METAL_PARTITION)/synth
+	printf '%s\n' $(METAL_PARTITION_RTL) > $(METAL_PARTITION)/synth/files.f
+	$(call synthesize,agg_partition,$(METAL_PARTITION)/synth/files.f,constraints/agg_partition_1ghz/flow.sdc,$(METAL_PARTITION)/synth) \
+	  > $(METAL_PARTITION)/synth/synth.log 2>&1 || (tail -20 $(METAL_PARTITION)/synth/synth.log; exit 1)
+	cat $(METAL_PARTITION)/synth/results.txt
+	touch $@
+
+# the change on the base's routed, filled and landed partition
+# Only the changed nets are routed again. Antenna repair after the detailed
+# route is off, because its diodes would be new cells.
+metal_partition_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/agg_partition/config.mk) \
+  WORK_HOME=$(abspath $(METAL_PARTITION)) \
+  DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+  SDC_FILE=$(abspath constraints/agg_partition_1ghz/flow.sdc) \
+  $(GRADE_PARTITION_SETTINGS) \
+  $(FLOW_TOOLS)
+
+$(METAL_RESULTS)/5_1_grt.odb: $(GRADE_BASE_RESULTS)/6_final.odb flow/metal/saturation.tcl \
+  flow/agg_partition/port_registers.tcl flow/agg_partition/route.tcl
+	mkdir -p $(METAL_RESULTS)
+	cp $(GRADE_BASE_RESULTS)/6_final.odb $(METAL_RESULTS)/base.odb
+	cp $(GRADE_BASE_RESULTS)/6_final.sdc $(METAL_RESULTS)/base.sdc
+	$(metal_partition_flow) run RUN_SCRIPT=$(abspath flow/metal/saturation.tcl) RUN_LOG_NAME_STEM=5_0_metal \
+	  > $(METAL_PARTITION)/metal.log 2>&1 || (tail -20 $(METAL_PARTITION)/metal.log; exit 1)
+	grep "metal:" $(METAL_PARTITION)/metal.log
+	test -f $@
+
+$(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/5_1_grt.odb
+	$(metal_partition_flow) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
+	cp $(METAL_RESULTS)/5_2_route.odb $(METAL_RESULTS)/5_route.odb
+	cp $(METAL_RESULTS)/5_1_grt.sdc $(METAL_RESULTS)/5_route.sdc
+	$(metal_partition_flow) do-finish
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def
+	$(metal_partition_flow) do-gds
+
+$(METAL_RESULTS)/6_final.v: $(METAL_RESULTS)/6_final.def
+
+$(METAL_PARTITION)/final/agg_partition.%: $(METAL_RESULTS)/6_final.%
+	mkdir -p $(METAL_PARTITION)/final
+	cp $< $@
+
+.PHONY: metal-partition
+metal-partition: $(METAL_PARTITION)/synth/done $(foreach kind,def gds v,$(METAL_PARTITION)/final/agg_partition.$(kind))
+
+# views of the changed partition for the top
+# The abstract is the base's, since pins and outline are unchanged. The timing
+# views are written again, one corner a session.
+METAL_VIEWS := $(METAL)/top_views
+METAL_VIEW_FILES := $(foreach corner,slow typical fast,$(METAL_VIEWS)/agg_partition_$(corner).lib) \
+  $(METAL_VIEWS)/agg_partition.lef $(METAL_VIEWS)/agg_partition.gds
+
+$(METAL_VIEWS)/agg_partition_%.lib: $(METAL_RESULTS)/6_final.def flow/agg_partition/views.tcl
+	mkdir -p $(METAL_VIEWS)
+	VIEW_CORNER=$* VIEW_DB=$(METAL_RESULTS)/6_final.odb VIEW_SPEF=$(METAL_RESULTS)/6_final.spef \
+	  VIEW_OUT=$(METAL_VIEWS) VIEW_LIBS="$(call PARTITION_LIBS,$(call view_corner,$*))" \
+	  VIEW_SDC=constraints/agg_partition_1ghz/view.sdc \
+	  $(call pnr_script,flow/agg_partition/views.tcl) > $(METAL_VIEWS)/$*.log 2>&1 \
+	  || (tail -20 $(METAL_VIEWS)/$*.log; exit 1)
+
+$(METAL_VIEWS)/agg_partition.lef: $(METAL_VIEWS)/agg_partition_slow.lib
+	cmp -s $@ $(GRADE)/agg_partition/views/agg_partition.lef \
+	  || (echo "the changed partition's abstract differs from the base's"; exit 1)
+
+$(METAL_VIEWS)/agg_partition.gds: $(METAL_RESULTS)/6_final.gds flow/agg_combiner/partition_gds.py
+	mkdir -p $(METAL_VIEWS)
+	klayout -zz -rd source=$< -rd design=agg_partition -rd target=$@ -r flow/agg_combiner/partition_gds.py
+
+# the base top around the changed partition
+# The top's RTL and layout are the base's. Its GDS is merged again with the
+# changed partition's.
+METAL_TOP := $(METAL)/agg_combiner
+METAL_TOP_RESULTS := $(METAL_TOP)/results/asap7/agg_combiner/base
+GRADE_TOP_RESULTS := $(GRADE)/agg_combiner/results/asap7/agg_combiner/base
+
+metal_top_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/agg_combiner/config.mk) \
+  WORK_HOME=$(abspath $(METAL_TOP)) \
+  PARTITION_VIEWS=$(abspath $(METAL_VIEWS)) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  SDC_FILE=$(abspath constraints/agg_combiner_1ghz/func.sdc) \
+  $(FLOW_TOOLS)
+
+$(METAL_TOP_RESULTS)/6_final.gds: $(GRADE_TOP_RESULTS)/6_final.def $(METAL_VIEWS)/agg_partition.gds
+	mkdir -p $(METAL_TOP_RESULTS) $(METAL_TOP)/logs/asap7/agg_combiner/base
+	cp $(GRADE_TOP_RESULTS)/6_final.def $(GRADE_TOP_RESULTS)/6_final.v $(METAL_TOP_RESULTS)
+	$(metal_top_flow) do-gds
+
+$(METAL_TOP)/final/agg_combiner.gds: $(METAL_TOP_RESULTS)/6_final.gds
+	mkdir -p $(METAL_TOP)/final
+	cp $< $@
+
+$(METAL_TOP)/final/agg_combiner.%: $(GRADE_TOP_RESULTS)/6_final.%
+	mkdir -p $(METAL_TOP)/final
+	cp $< $@
+
+.PHONY: metal-views metal-top metal
+metal-views: $(METAL_VIEW_FILES)
+metal-top: $(foreach kind,def gds v,$(METAL_TOP)/final/agg_combiner.$(kind))
+metal: metal-partition metal-views metal-top

@@ -4,14 +4,37 @@ include = ["signoff/agg_combiner_1ghz.limits.toml", "signoff/agg_combiner.bumps.
 design = "designs/agg_combiner_1ghz_metal.json"
 patience = 3
 
-# the grade partition's views
+# the changed partition's views
 [vars]
-partition_views = "build/1ghz/top_views"
+partition_views = "build/1ghz/metal/top_views"
 
+# The top's RTL and layout are the base's, merged around the changed
+# partition in all four placements.
 [files]
 synth = "build/1ghz/agg_combiner/synth/agg_combiner.v"
-def = "build/1ghz/agg_combiner/final/agg_combiner.def"
-gds = "build/1ghz/agg_combiner/final/agg_combiner.gds"
+def = "build/1ghz/metal/agg_combiner/final/agg_combiner.def"
+gds = "build/1ghz/metal/agg_combiner/final/agg_combiner.gds"
+
+[frozen]
+start = "build/1ghz/agg_combiner/final/agg_combiner.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the base top around a metal-only revision of its partition"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # test ports: static or idle in mission mode, and timed against the tester's
 # budget at 100 MHz in the test modes
@@ -44,8 +67,8 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "agg_partition"
 lef = "$partition_views/agg_partition.lef"
-gds = "build/1ghz/agg_partition/final/agg_partition.gds"
-report = "build/signoff/agg_partition_1ghz/report.json"
+gds = "build/1ghz/metal/agg_partition/final/agg_partition.gds"
+report = "build/signoff/agg_partition_1ghz_metal/report.json"
 lib = { slow = "$partition_views/agg_partition_slow.lib", typical = "$partition_views/agg_partition_typical.lib", fast = "$partition_views/agg_partition_fast.lib" }
 
 # unused bus signals

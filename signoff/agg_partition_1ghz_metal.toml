@@ -1,18 +1,34 @@
 include = "signoff/agg_partition_1ghz.limits.toml"
 design = "designs/agg_partition_1ghz_metal.json"
 
+# The reference for equivalence is the patched RTL, synthesized again.
 [files]
-synth = "build/1ghz/agg_partition/synth/agg_partition.v"
-def = "build/1ghz/agg_partition/final/agg_partition.def"
-gds = "build/1ghz/agg_partition/final/agg_partition.gds"
+synth = "build/1ghz/metal/agg_partition/synth/agg_partition.v"
+def = "build/1ghz/metal/agg_partition/final/agg_partition.def"
+gds = "build/1ghz/metal/agg_partition/final/agg_partition.gds"
 
-# The grade is built from synthesis on release 1.1's outline, with the same
-# pins in the same order, so that it takes the late change's place in the
-# same top floorplan.
+# The change reconnects spare cells in metal and vias alone: every cell of the
+# base stands where it stood, with its size, fill included.
 [frozen]
-start = "build/eco/agg_partition/final/agg_partition.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the 1 GHz grade shares release 1.1's outline, pins and pin order"
+start = "build/1ghz/agg_partition/final/agg_partition.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only revision of the 1 GHz grade's base partition"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # port budgets of the specification's partition port budgets table; the top
 # drives each input from a register beside the pins through a buffer
