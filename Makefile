@@ -56,6 +56,8 @@ help:
 	@echo "release-1-1-unchanged       release 1.1's layouts, netlists and flat timing against its release run"
 	@echo "handoff-1ghz                hand-off views of the 1 GHz grade alone"
 	@echo "drc-cover-1ghz              DRC runs with further seeds over the 1 GHz grade's windows"
+	@echo "metal                       the grade's metal revision: the change on the base partition, its views and the merged top"
+	@echo "bench-metal                 testbench of both levels of the metal revision"
 	@echo "ci                          everything that CI runs"
 
 # testbench and sign-off configuration
@@ -70,6 +72,12 @@ bench:
 bench-1ghz: $(GRADE_SRC)/done
 	signoff run signoff/agg_partition_1ghz.toml --only lock,design,bench --out build/bench/agg_partition_1ghz
 	signoff run signoff/agg_combiner_1ghz.toml --only lock,design,bench --out build/bench/agg_combiner_1ghz
+
+# the metal revision's configurations, on the patched bench
+.PHONY: bench-metal
+bench-metal: $(METAL_SRC)/done
+	signoff run signoff/agg_partition_1ghz_metal.toml --only lock,design,bench --out build/bench/agg_partition_1ghz_metal
+	signoff run signoff/agg_combiner_1ghz_metal.toml --only lock,design,bench --out build/bench/agg_combiner_1ghz_metal
 
 # own checks
 RESET_XCHECK_RTL ?= rtl
@@ -254,6 +262,18 @@ release-1-1-sums:
 release-1-1-unchanged:
 	sha256sum --strict -c runs/release_1_1.sha256
 
+# the metal revision of the grade, on its own sign-off runs, with the checks
+# across both levels
+SIGNOFF_METAL_TOP ?= build/signoff/agg_combiner_1ghz_metal
+SIGNOFF_METAL_PARTITION ?= build/signoff/agg_partition_1ghz_metal
+METAL_CHECKS := SIGNOFF_TOP=$(SIGNOFF_METAL_TOP) SIGNOFF_PARTITION=$(SIGNOFF_METAL_PARTITION)
+METAL_SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_partition_1ghz_metal.toml --out $(SIGNOFF_METAL_PARTITION)" \
+  "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/agg_combiner_1ghz_metal.toml --out $(SIGNOFF_METAL_TOP)" \
+  "$(MAKE) --no-print-directory flat-timing $(METAL_CHECKS) FLAT_DIR=build/checks/flat-timing-1ghz-metal FLAT_OPTIONS='-s constraints/agg_combiner_1ghz -q constraints/agg_partition_1ghz'" \
+  "$(MAKE) --no-print-directory agg_combiner-scan-shift TOP_SCAN_NETLIST=$(SIGNOFF_METAL_TOP)/layout/final.v PARTITION_SCAN_NETLIST=$(SIGNOFF_METAL_PARTITION)/layout/final.v SCAN_CHECK_DIR=build/checks/agg_combiner-scan-shift-1ghz-metal" \
+  "$(MAKE) --no-print-directory ir-sum $(METAL_CHECKS)" \
+  "$(MAKE) --no-print-directory vt-share VT_DEFS='$(METAL_PARTITION)/final/agg_partition.def $(METAL_TOP)/final/agg_combiner.def'"
+
 # the same for the 1 GHz grade, on its own sign-off runs and constraints
 SIGNOFF_GRADE_TOP ?= build/signoff/agg_combiner_1ghz
 SIGNOFF_GRADE_PARTITION ?= build/signoff/agg_partition_1ghz
@@ -268,7 +288,8 @@ GRADE_SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) sig
   "$(MAKE) --no-print-directory vt-share VT_DEFS='$(GRADE)/agg_partition/final/agg_partition.def $(GRADE)/agg_combiner/final/agg_combiner.def'" \
   "$(MAKE) --no-print-directory agg_partition_1ghz-check" \
   "$(MAKE) --no-print-directory agg_combiner_1ghz-check" \
-  "$(MAKE) --no-print-directory reset-xcheck RESET_XCHECK_RTL=$(GRADE_SRC)/rtl RESET_XCHECK_DIR=build/checks/reset_xcheck-1ghz"
+  "$(MAKE) --no-print-directory reset-xcheck RESET_XCHECK_RTL=$(GRADE_SRC)/rtl RESET_XCHECK_DIR=build/checks/reset_xcheck-1ghz" \
+  $(METAL_SIGNOFF_STEPS)
 
 # every layout from the sources, partition first, so that the top takes the
 # routed partition's views
@@ -287,6 +308,7 @@ layouts-1ghz:
 	$(MAKE) --no-print-directory agg_partition_1ghz-final agg_partition_1ghz-views
 	$(MAKE) --no-print-directory agg_combiner_1ghz-views
 	$(MAKE) --no-print-directory agg_combiner_1ghz-final
+	$(MAKE) --no-print-directory metal
 
 run_steps = @passed=0; failed=0; \
 	for step in $(1); do \
@@ -305,7 +327,7 @@ signoff-1ghz: layouts-1ghz
 
 # continuous integration
 # Every step runs, whatever the one before it gave, and the count closes the run.
-CI_STEPS := bench bench-1ghz agg_partition-place agg_partition-placed-check agg_partition-check \
+CI_STEPS := bench bench-1ghz bench-metal agg_partition-place agg_partition-placed-check agg_partition-check \
   agg_partition-equivalence agg_partition-early agg_partition-abstract agg_combiner-synth \
   agg_combiner-early-synth reset-xcheck agg_partition-scan-shift agg_partition-vt-share
 

@@ -94,7 +94,6 @@ METAL_PARTITION := $(METAL)/agg_partition
 METAL_RESULTS := $(METAL_PARTITION)/results/asap7/agg_partition/base
 METAL_PARTITION_RTL = $(METAL_SRC)/rtl/agg_pkg.sv $(sort $(wildcard $(METAL_SRC)/rtl/lib/*.sv)) \
   $(sort $(wildcard $(METAL_SRC)/rtl/partition/*.sv))
-GRADE_BASE_RESULTS := $(GRADE)/agg_partition/results/asap7/agg_partition/base
 
 $(METAL_PARTITION)/synth/agg_partition.v: $(METAL_PARTITION)/synth/done ;
 
@@ -117,11 +116,11 @@ metal_partition_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
   $(GRADE_PARTITION_SETTINGS) \
   $(FLOW_TOOLS)
 
-$(METAL_RESULTS)/5_1_grt.odb: $(GRADE_BASE_RESULTS)/6_final.odb flow/metal/saturation.tcl \
+$(METAL_RESULTS)/5_1_grt.odb: $(GRADE_PARTITION_RESULTS)/6_final.odb flow/metal/saturation.tcl \
   flow/agg_partition/port_registers.tcl flow/agg_partition/route.tcl
 	mkdir -p $(METAL_RESULTS)
-	cp $(GRADE_BASE_RESULTS)/6_final.odb $(METAL_RESULTS)/base.odb
-	cp $(GRADE_BASE_RESULTS)/6_final.sdc $(METAL_RESULTS)/base.sdc
+	cp $(GRADE_PARTITION_RESULTS)/6_final.odb $(METAL_RESULTS)/base.odb
+	cp $(GRADE_PARTITION_RESULTS)/6_final.sdc $(METAL_RESULTS)/base.sdc
 	$(metal_partition_flow) run RUN_SCRIPT=$(abspath flow/metal/saturation.tcl) RUN_LOG_NAME_STEM=5_0_metal \
 	  > $(METAL_PARTITION)/metal.log 2>&1 || (tail -20 $(METAL_PARTITION)/metal.log; exit 1)
 	grep "metal:" $(METAL_PARTITION)/metal.log
@@ -173,7 +172,6 @@ $(METAL_VIEWS)/agg_partition.gds: $(METAL_RESULTS)/6_final.gds flow/agg_combiner
 # changed partition's.
 METAL_TOP := $(METAL)/agg_combiner
 METAL_TOP_RESULTS := $(METAL_TOP)/results/asap7/agg_combiner/base
-GRADE_TOP_RESULTS := $(GRADE)/agg_combiner/results/asap7/agg_combiner/base
 
 metal_top_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/agg_combiner/config.mk) \
@@ -200,3 +198,43 @@ $(METAL_TOP)/final/agg_combiner.%: $(GRADE_TOP_RESULTS)/6_final.%
 metal-views: $(METAL_VIEW_FILES)
 metal-top: $(foreach kind,def gds v,$(METAL_TOP)/final/agg_combiner.$(kind))
 metal: metal-partition metal-views metal-top
+
+# views of the base top around the changed partition, one corner a session
+# The top's abstract must equal the base top's.
+METAL_TOP_VIEWS := $(METAL_TOP)/views
+
+$(METAL_TOP_VIEWS)/agg_combiner_%.lib: $(GRADE_TOP_RESULTS)/6_final.def flow/agg_combiner/views.tcl \
+  $(METAL_VIEWS)/agg_partition_%.lib
+	mkdir -p $(METAL_TOP_VIEWS)
+	VIEW_CORNER=$* VIEW_DB=$(GRADE_TOP_RESULTS)/6_final.odb VIEW_SPEF=$(GRADE_TOP_RESULTS)/6_final.spef \
+	  VIEW_OUT=$(METAL_TOP_VIEWS) \
+	  VIEW_LIBS="$(call PARTITION_LIBS,$(call view_corner,$*)) $(METAL_VIEWS)/agg_partition_$*.lib" \
+	  VIEW_SDC=constraints/agg_combiner_1ghz/view.sdc \
+	  $(call pnr_script,flow/agg_combiner/views.tcl) > $(METAL_TOP_VIEWS)/$*.log 2>&1 \
+	  || (tail -20 $(METAL_TOP_VIEWS)/$*.log; exit 1)
+
+$(METAL_TOP_VIEWS)/agg_combiner.lef: $(METAL_TOP_VIEWS)/agg_combiner_slow.lib
+	cmp -s $@ $(GRADE)/agg_combiner/views/agg_combiner.lef \
+	  || (echo "the metal revision's top abstract differs from the base top's"; exit 1)
+
+# hand-off views of the metal revision, in a folder of their own
+METAL_HANDOFF = $(HANDOFF)/1ghz_metal
+
+.PHONY: handoff-metal
+handoff-metal: agg_combiner_1ghz-top-views metal $(foreach corner,$(CORNERS_OUT),$(METAL_TOP_VIEWS)/agg_combiner_$(corner).lib) \
+  $(METAL_TOP_VIEWS)/agg_combiner.lef
+	rm -rf $(METAL_HANDOFF)
+	mkdir -p $(METAL_HANDOFF)/agg_partition/constraints $(METAL_HANDOFF)/agg_combiner/constraints
+	cp $(METAL_PARTITION)/final/agg_partition.gds $(METAL_PARTITION)/final/agg_partition.def \
+	  $(METAL_PARTITION)/final/agg_partition.v $(METAL_VIEWS)/agg_partition.lef \
+	  $(METAL_VIEWS)/agg_partition_*.lib flow/pin_order.tcl $(METAL_HANDOFF)/agg_partition
+	cp $(METAL_RESULTS)/6_final.spef $(METAL_HANDOFF)/agg_partition/agg_partition.spef
+	cp $(METAL_RESULTS)/6_final.odb $(METAL_HANDOFF)/agg_partition/agg_partition.odb
+	cp -r constraints/agg_partition constraints/agg_partition_1ghz $(METAL_HANDOFF)/agg_partition/constraints
+	cp $(METAL_TOP)/final/agg_combiner.gds $(METAL_TOP)/final/agg_combiner.def $(METAL_TOP)/final/agg_combiner.v \
+	  $(METAL_TOP_VIEWS)/agg_combiner.lef $(METAL_TOP_VIEWS)/agg_combiner_*.lib $(METAL_HANDOFF)/agg_combiner
+	cp $(GRADE_TOP_RESULTS)/6_final.spef $(METAL_HANDOFF)/agg_combiner/agg_combiner.spef
+	cp $(GRADE_TOP_RESULTS)/6_final.odb $(METAL_HANDOFF)/agg_combiner/agg_combiner.odb
+	cp -r constraints/agg_combiner constraints/agg_combiner_1ghz $(METAL_HANDOFF)/agg_combiner/constraints
+	cp eco/agg_partition.patch eco/metal/*.patch $(METAL_HANDOFF)
+	@echo "hand-off views of the metal revision in $(METAL_HANDOFF)"

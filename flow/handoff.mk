@@ -70,6 +70,7 @@ handoff: agg_partition-final agg_partition-views agg_combiner-final eco \
 	cp -r constraints/agg_combiner $(HANDOFF)/eco/agg_combiner/constraints
 	cp eco/*.patch $(HANDOFF)/eco
 	$(MAKE) --no-print-directory handoff-1ghz
+	$(MAKE) --no-print-directory handoff-metal
 	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MD5SUMS
 	@echo "hand-off views in $(HANDOFF)"
 

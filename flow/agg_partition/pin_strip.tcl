@@ -69,9 +69,10 @@ proc add_region {block name x_low x_high y_low y_high members} {
   }
 }
 
-# The strip's width is set in the flow settings from the area of the port
-# registers and buffers with the cells that share the strip.
-set strip_high [expr {[$core xMin] + round($::env(PARTITION_PIN_STRIP) * $dbu)}]
+# The strip is measured from the pin edge. Its width is set in the flow
+# settings from the area of the port registers and buffers with the cells that
+# share the strip.
+set strip_high [expr {[[$block getDieArea] xMin] + round($::env(PARTITION_PIN_STRIP) * $dbu)}]
 add_region $block pin_strip [$core xMin] $strip_high [$core yMin] $band_top $strip_cells
 
 # The column stands midway between the strip and the mean edge of the

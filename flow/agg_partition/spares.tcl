@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
   }
 }
 set band_low [$core yMin]
-set strip_high [expr {[$core xMin] + round($::env(PARTITION_PIN_STRIP) * $dbu)}]
+set strip_high [expr {[[$block getDieArea] xMin] + round($::env(PARTITION_PIN_STRIP) * $dbu)}]
 set beside [expr {$strip_high + round(1.5 * $dbu)}]
 
 set positions {}
