@@ -2,7 +2,9 @@
 # of the specification. Run in OpenROAD with CHECK_LEVEL, CHECK_DEF, CHECK_CONFIG
 # and, for the top, CHECK_LEFS (the partition abstract) in the environment.
 # CHECK_CONFIG lists the level's config.mk and the outline that its floorplan
-# wrote, which holds the CORE_AREA that the flow used.
+# wrote, which holds the CORE_AREA that the flow used. With CHECK_PIN_STRIP
+# (um) the partition's port registers and port buffers are also held to a
+# strip of that width along its pin edge.
 set targets {
   agg_partition {
     utilization {53.0 8.0}
@@ -10,6 +12,13 @@ set targets {
     routing_layer M5
     chains 16
     chain_limit 320
+    port_classes {
+      clock core_clk
+      reset core_rst_n
+      test {scan_en test_mode}
+      scan {scan_in* scan_out*}
+    }
+    deep_port 40.0
   }
   agg_combiner {
     utilization_ceiling 70.0
@@ -368,6 +377,191 @@ if {$level eq "agg_partition"} {
 set unordered [lmap name $signal_ports { expr {$name in $order ? [continue] : $name} }]
 if {[llength $unordered]} {
   fail "ports outside the committed order: [lrange $unordered 0 9]"
+}
+
+# port registers and port buffers
+# A port's buffer is the one cell on the port's own net. The clock before its
+# tree reaches many cells there and so has none. A port's register is a flop
+# whose D pin an input reaches, or whose Q or QN drives an output, through at
+# most two single-input buffers or inverters.
+proc is_repeater {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    switch [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  expr {![$master isSequential] && $inputs == 1 && $outputs == 1}
+}
+proc signal_iterm {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[[$iterm getMTerm] getIoType] eq $direction} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc port_registers {bterm} {
+  if {[$bterm getIoType] eq "INPUT"} {
+    lassign {INPUT {D} OUTPUT} facing register_pins onward
+  } else {
+    lassign {OUTPUT {Q QN} INPUT} facing register_pins onward
+  }
+  set registers {}
+  set beyond 0
+  set nets [list [$bterm getNet] 0]
+  while {[llength $nets]} {
+    set nets [lassign $nets net depth]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne $facing} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && [[$iterm getMTerm] getName] in $register_pins} {
+        lappend registers $inst
+      } elseif {[is_repeater $master]} {
+        set next [[signal_iterm $inst $onward] getNet]
+        if {$depth == 2} {
+          set beyond 1
+        } elseif {$next ne "NULL"} {
+          lappend nets $next [expr {$depth + 1}]
+        }
+      }
+    }
+  }
+  list [lsort -unique $registers] $beyond
+}
+# The depth of a cell is that of its east side, since the whole cell must
+# stand in the strip.
+proc deepest {insts} {
+  global die_west
+  set worst {}
+  foreach inst $insts {
+    set depth [expr {[um [[$inst getBBox] xMax]] - $die_west}]
+    if {![llength $worst] || $depth > [lindex $worst 1]} {
+      set worst [list $inst $depth]
+    }
+  }
+  return $worst
+}
+proc to_pin {inst pin_x pin_y} {
+  set box [$inst getBBox]
+  expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $pin_x) \
+    + abs([um [expr {([$box yMin] + [$box yMax]) / 2}]] - $pin_y)}
+}
+
+if {[info exists ::env(CHECK_PIN_STRIP)]} {
+  set pin_strip $::env(CHECK_PIN_STRIP)
+  if {![string is double -strict $pin_strip] || $pin_strip <= 0} {
+    fail "CHECK_PIN_STRIP is not a width in um: '$pin_strip'"
+  } elseif {$level ne "agg_partition"} {
+    fail "CHECK_PIN_STRIP holds the partition's ports to its pin edge, not those of $level"
+  } else {
+    set deep_limit [dict get $target deep_port]
+    set classes {}
+    set held_count {register 0 buffer 0}
+    set over_count {register 0 buffer 0}
+    set deep_count {register 0 buffer 0 {register inputs} 0 {register outputs} 0 {buffer inputs} 0 {buffer outputs} 0}
+    set deepest_port {}
+    set off_strip {}
+    set unbuffered {}
+    foreach name [lsort -dictionary $signal_ports] {
+      set bterm [$block findBTerm $name]
+      set shape [pin_shape $bterm]
+      if {$shape eq ""} {
+        fail "port $name has no pin to measure from"
+        continue
+      }
+      lassign $shape layer pin_x pin_y
+      set class logic
+      foreach {candidate patterns} [dict get $target port_classes] {
+        foreach pattern $patterns {
+          if {[string match $pattern $name]} { set class $candidate }
+        }
+      }
+      set cells {}
+      if {[$bterm getNet] ne "NULL"} {
+        set cells [lsort -unique [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]]
+      }
+      if {![llength $cells]} {
+        dict lappend classes unconnected $name
+        measured "port $name: no cell on its net"
+        continue
+      }
+      set registers {}
+      if {$class eq "logic"} {
+        lassign [port_registers $bterm] registers beyond
+        if {$beyond} {
+          set class "over two buffers"
+        }
+      }
+      set held {}
+      if {[llength $registers]} {
+        lappend held register [deepest $registers]
+      } else {
+        dict lappend classes $class $name
+      }
+      if {[llength $cells] == 1} {
+        lappend held buffer [deepest $cells]
+      } else {
+        dict set unbuffered $name [llength $cells]
+      }
+      set line "port $name:"
+      foreach {role found} $held {
+        lassign $found inst depth
+        dict incr held_count $role
+        append line [format " %s %s %.3f um deep, %.3f um to the pin," \
+          $role [$inst getName] $depth [to_pin $inst $pin_x $pin_y]]
+        if {$depth > $pin_strip} {
+          dict set off_strip $name $role [list [$inst getName] $depth]
+          dict incr over_count $role
+        }
+        if {$depth > $deep_limit} {
+          dict incr deep_count $role
+          dict incr deep_count "$role [string tolower [$bterm getIoType]]s"
+        }
+        if {![dict exists $deepest_port $role] || $depth > [lindex [dict get $deepest_port $role] 1]} {
+          dict set deepest_port $role [list $name $depth]
+        }
+      }
+      if {![llength $registers]} {
+        append line " no register ($class),"
+      }
+      if {[dict exists $unbuffered $name]} {
+        append line " no buffer ([llength $cells] cells on its net)"
+      }
+      measured [string trimright $line ,]
+    }
+    measured "[dict get $held_count register] ports with a register, without one by class:\
+[join [lmap {class names} $classes { string cat $class " " [llength $names] }] {, }]"
+    foreach {class names} $classes {
+      measured "  $class: [join $names]"
+    }
+    if {[dict size $unbuffered]} {
+      measured "without a buffer, since several cells share the port's net:\
+[join [lmap {name count} $unbuffered { string cat $name " (" $count ")" }] {, }]"
+    }
+    foreach role {register buffer} {
+      if {![dict get $held_count $role]} {
+        fail "no port has a $role"
+        continue
+      }
+      lassign [dict get $deepest_port $role] worst_port worst_depth
+      measured [format "%ss: %d of %d over the %.1f um strip, %d over %.0f um (%d inputs, %d outputs), deepest %.3f um (%s)" \
+        $role [dict get $over_count $role] [dict get $held_count $role] $pin_strip \
+        [dict get $deep_count $role] $deep_limit [dict get $deep_count "$role inputs"] \
+        [dict get $deep_count "$role outputs"] $worst_depth $worst_port]
+    }
+    foreach {name roles} $off_strip {
+      foreach {role found} $roles {
+        fail [format "port %s: %s %s stands %.3f um from the pin edge, over the %.1f um strip" \
+          $name $role {*}$found $pin_strip]
+      }
+    }
+  }
 }
 
 # routing layers
