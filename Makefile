@@ -272,7 +272,9 @@ METAL_SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) sig
   "$(MAKE) --no-print-directory flat-timing $(METAL_CHECKS) FLAT_DIR=build/checks/flat-timing-1ghz-metal FLAT_OPTIONS='-s constraints/agg_combiner_1ghz -q constraints/agg_partition_1ghz'" \
   "$(MAKE) --no-print-directory agg_combiner-scan-shift TOP_SCAN_NETLIST=$(SIGNOFF_METAL_TOP)/layout/final.v PARTITION_SCAN_NETLIST=$(SIGNOFF_METAL_PARTITION)/layout/final.v SCAN_CHECK_DIR=build/checks/agg_combiner-scan-shift-1ghz-metal" \
   "$(MAKE) --no-print-directory ir-sum $(METAL_CHECKS)" \
-  "$(MAKE) --no-print-directory vt-share VT_DEFS='$(METAL_PARTITION)/final/agg_partition.def $(METAL_TOP)/final/agg_combiner.def'"
+  "$(MAKE) --no-print-directory vt-share VT_DEFS='$(METAL_PARTITION)/final/agg_partition.def $(METAL_TOP)/final/agg_combiner.def'" \
+  "$(MAKE) --no-print-directory metal-spares" \
+  "$(MAKE) --no-print-directory metal-only-check"
 
 # the same for the 1 GHz grade, on its own sign-off runs and constraints
 SIGNOFF_GRADE_TOP ?= build/signoff/agg_combiner_1ghz
@@ -289,6 +291,9 @@ GRADE_SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) sig
   "$(MAKE) --no-print-directory agg_partition_1ghz-check" \
   "$(MAKE) --no-print-directory agg_combiner_1ghz-check" \
   "$(MAKE) --no-print-directory reset-xcheck RESET_XCHECK_RTL=$(GRADE_SRC)/rtl RESET_XCHECK_DIR=build/checks/reset_xcheck-1ghz" \
+  "$(MAKE) --no-print-directory agg_partition_1ghz-pin-strip" \
+  "$(MAKE) --no-print-directory agg_partition_1ghz-spares" \
+  "$(MAKE) --no-print-directory agg_combiner_1ghz-spares" \
   $(METAL_SIGNOFF_STEPS)
 
 # every layout from the sources, partition first, so that the top takes the

@@ -31,11 +31,11 @@ GRADE_PARTITION_SETTINGS ?= PRE_FLOORPLAN_TCL=$(abspath flow/agg_partition/outli
   PARTITION_PAYLOAD_COLUMN=6 \
   PARTITION_SPARE_COLUMNS=3 \
   PARTITION_SPARE_ROWS=2
-# The top's spare groups stand on a grid of two columns and seven rows along
+# The top's spare groups stand on a grid of two columns and ten rows along
 # the spine.
 GRADE_TOP_SETTINGS ?= POST_GLOBAL_PLACE_TCL=$(abspath flow/agg_combiner/place_finish.tcl) \
   TOP_SPARE_COLUMNS=2 \
-  TOP_SPARE_ROWS=7
+  TOP_SPARE_ROWS=10
 
 # Both levels run through the same rules as release 1.1, on their own build
 # folders, sources and constraints.
@@ -238,3 +238,48 @@ handoff-metal: agg_combiner_1ghz-top-views metal $(foreach corner,$(CORNERS_OUT)
 	cp -r constraints/agg_combiner constraints/agg_combiner_1ghz $(METAL_HANDOFF)/agg_combiner/constraints
 	cp eco/agg_partition.patch eco/metal/*.patch $(METAL_HANDOFF)
 	@echo "hand-off views of the metal revision in $(METAL_HANDOFF)"
+
+# own checks of the base and the metal revision
+# The spare mix is the one that flow/spare_groups.tcl places. The groups stand
+# about 25 um apart in the partition and the top, so no logic cell is further
+# than 30 um (partition) or 40 um (top, whose spine is wider) from a group.
+SPARE_MIX := inv:2,buf:2,nand2:2,nor2:2,nand4:2,nor4:2,ao21:1,oa21:1,xor2:1,flop:1
+SPARE_SHARE := 0.9
+
+.PHONY: agg_partition_1ghz-spares agg_combiner_1ghz-spares metal-spares agg_partition_1ghz-pin-strip \
+  metal-only-check spare-lists
+agg_partition_1ghz-spares:
+	$(PYTHON_EXE) scripts/spare_cells $(GRADE)/agg_partition/final/agg_partition.def \
+	  --min-share $(SPARE_SHARE) --max-distance 30 --mix $(SPARE_MIX)
+
+agg_combiner_1ghz-spares:
+	$(PYTHON_EXE) scripts/spare_cells $(GRADE)/agg_combiner/final/agg_combiner.def \
+	  --min-share $(SPARE_SHARE) --max-distance 40 --mix $(SPARE_MIX) --lef $(GRADE)/top_views/agg_partition.lef
+
+metal-spares:
+	$(PYTHON_EXE) scripts/spare_cells $(METAL_PARTITION)/final/agg_partition.def \
+	  --min-share $(SPARE_SHARE) --max-distance 30 --mix $(SPARE_MIX)
+
+# port registers and buffers of the routed partition against the pin strip
+agg_partition_1ghz-pin-strip:
+	CHECK_LEVEL=agg_partition CHECK_DEF=$(GRADE)/agg_partition/final/agg_partition.def \
+	  CHECK_CONFIG='flow/agg_partition/config.mk $(GRADE_PARTITION_RESULTS)/outline.mk' \
+	  CHECK_PIN_STRIP=12 openroad -exit scripts/check_floorplan.tcl
+
+# only metal and via layers differ from the base, at both levels
+metal-only-check:
+	$(PYTHON_EXE) scripts/metal_only_diff --revision $(GRADE)/agg_partition/final/agg_partition.gds \
+	  $(METAL_PARTITION)/final/agg_partition.gds $(GRADE)/agg_partition/final/agg_partition.def \
+	  $(METAL_PARTITION)/final/agg_partition.def
+	$(PYTHON_EXE) scripts/metal_only_diff --revision $(GRADE)/agg_combiner/final/agg_combiner.gds \
+	  $(METAL_TOP)/final/agg_combiner.gds $(GRADE)/agg_combiner/final/agg_combiner.def \
+	  $(METAL_TOP)/final/agg_combiner.def
+
+# The spare lists of the integration notes are generated here from the
+# metal revision's partition and the base top, and committed.
+spare-lists:
+	$(PYTHON_EXE) scripts/spare_cells $(METAL_PARTITION)/final/agg_partition.def \
+	  --min-share $(SPARE_SHARE) --max-distance 30 --mix $(SPARE_MIX) --csv doc/spares_agg_partition.csv > /dev/null
+	$(PYTHON_EXE) scripts/spare_cells $(GRADE)/agg_combiner/final/agg_combiner.def \
+	  --min-share $(SPARE_SHARE) --max-distance 40 --mix $(SPARE_MIX) --lef $(GRADE)/top_views/agg_partition.lef \
+	  --csv doc/spares_agg_combiner.csv > /dev/null

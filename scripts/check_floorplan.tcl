@@ -687,7 +687,8 @@ if {$level eq "agg_combiner" && $routed} {
 # scan_out port.
 # The next stage of a chain: every scan input and scan output reached from a
 # net, through the port and repair buffers that may stand between stages.
-# Repair can split a net over several buffers, so every branch is followed.
+# Repair can split a net over several buffers or inverter pairs, so every
+# branch is followed.
 proc next_stage {net} {
   set loads {}
   set endings {}
@@ -708,7 +709,7 @@ proc next_stage {net} {
         }
       } elseif {$pin eq "SI"} {
         lappend loads $iterm
-      } elseif {$pin eq "A" && [regexp {^(BUF|HB)} [$master getName]]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} [$master getName]]} {
         set output [[$iterm getInst] findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
@@ -741,9 +742,23 @@ proc clock_root {net} {
   return none
 }
 
+# A spare flop has its scan enable tied and stays off the chains.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set enable [[$inst findITerm SE] getNet]
+  set tied 0
+  if {$enable ne "NULL"} {
+    foreach iterm [$enable getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {$tied} {
+    incr spare_flops
+  } else {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -812,7 +827,8 @@ foreach bterm [$block getBTerms] {
 set unchained [llength [lmap {name seen} $scan_flops { expr {$seen ? [continue] : $name} }]]
 set longest [expr {[dict size $chains] ? [tcl::mathfunc::max {*}[dict values $chains]] : 0}]
 measured "[dict size $chains] chains, longest $longest flops, $passes partition chains passed through,\
-$broken scan inputs reach no scan output, [dict size $scan_flops] scan flops, $unchained on no chain"
+$broken scan inputs reach no scan output, [dict size $scan_flops] scan flops, $unchained on no chain,\
+$spare_flops spare flops with the scan enable tied"
 if {[dict size $chains] != [dict get $target chains]} {
   fail "[dict size $chains] chains, not [dict get $target chains]"
 }
