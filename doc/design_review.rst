@@ -215,3 +215,87 @@ Speed grade 1 GHz carries each fix.
        its throughput goals at 1000 per kcycle
      - covered
 
+
+Metal-only revision
+-------------------
+
+The plan of release 1.3 was read by a reviewer who had not written that
+part of it, with the requirements, the released documents, bench and run
+records, against the budgets and the checks of the sign-off command. The
+specification's section Release 1.3 carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - A spare flop with a tied clock fails timing at every level. The
+       timing sign-off needs a clean constraint check in every mode and
+       corner, and that check reports every register clock pin that no
+       clock reaches, in func, shift and capture alike.
+     - high
+     - Each spare flop is clocked from the nearest ``core_clk`` leaf, with
+       D, SI and SE tied low, and stays off the scan chains. The flops are
+       tried on the base first, with the equivalence and timing checks.
+     - runs/agg_partition_1ghz_base_1.rst (spares in, timing and
+       equivalence), runs/agg_combiner_1ghz_base_1.rst, the spare cell
+       check; runs/metal_revision_1.rst (sign-off of both metal levels)
+     - open
+   * - M2
+     - With gates of at most three inputs the saturation is three gate
+       levels on the counters' increment path, not one: six NOR, two NAND3
+       and an OR-AND from the counter's own flops, each with a wire to a
+       spare group, against the one gate (about 75 ps) budgeted. Release
+       1.2's trial had the output count class at +30.8 ps routed, and a
+       change in metal can neither resize nor buffer.
+     - high
+     - Four-input NAND and NOR in the spare mix, which keep the detect to
+       two levels. Spare groups beside each half of the counters. The
+       base's layout constraints bound every path into both counters to
+       750 ps, which keeps about 250 ps of setup slack at SS.
+     - runs/agg_partition_1ghz_base_1.rst (the counters' slack),
+       runs/metal_revision_1.rst (sign-off of both metal levels), the
+       spare cell check, the metal-only GDS check
+     - open
+   * - M3
+     - A new bench run would make a thirteenth. The grade's design files
+       list twelve runs, the most that the sign-off bench takes, and a
+       thirteenth fails the design check at both metal levels. The
+       ``duplicates`` run already drives 65,540 drops through one merge,
+       and the drop count wraps to 4.
+     - high
+     - The bench patch extends ``duplicates`` with 65,536 kept records,
+       and the model expects both halves to stop at 65,535. The patched
+       bench is seen failing on the base function.
+     - runs/metal_revision_1.rst (the bench at both metal levels, and the
+       patched bench failing on the base function)
+     - open
+   * - M4
+     - The pin-edge strip was sized at full density. About 575 port
+       registers and a buffer each take about 250 um2, 6.5 um of the
+       38.5 um band with no free site, while the strip must also hold leaf
+       clock buffers, hold buffers on the 20 ps minimum inputs, taps and
+       spare groups, and the rest of the band is near 75% full. The
+       detailed placement would push registers out of the strip.
+     - medium
+     - The strip is sized from that area over the band's height times the
+       placement density (0.62), with the shared cells added, about 12 um.
+     - the port distance section of the floorplan check, seen failing on
+       release 1.2's partition; runs/agg_partition_1ghz_base_1.rst (port
+       distances, slew at the top's partition pins)
+     - open
+
+Checked and found to hold: the summed IR drop (the spare gates never
+switch, and the spare flops add under 0.3% to each level's registers), the
+SLVT share, the chain lengths with the spare flops off the chains, the
+paths from the register files through D+3 to D+4 (+241.6 ps routed in
+release 1.2's trial, runs/agg_partition_1ghz_place_1.rst), the input
+registers' paths to the write data and to the leaves, and the frozen table
+of the metal levels' sign-off configurations for a change that only
+reconnects metal.

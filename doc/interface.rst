@@ -85,25 +85,25 @@ Addresses that the map does not name read zero and ignore writes.
 Registers
 ---------
 
-====== ============ ====== ===================================================
-Offset Name         Access Description
-====== ============ ====== ===================================================
-0x000  ID           RO     0x5741_0001 with ``LEAVES`` in bits 15:8
-                           (0x5741_1001 for 16 leaves).
-0x004  CTRL         WO     Bit 0 START: writing 1 requests a merge with the
-                           current mask. Reads zero.
-0x008  STATUS       RO     See below.
-0x010  ACTIVE_LO    RW     Active mask, senders 31 to 0.
-0x014  ACTIVE_HI    RW     Active mask, senders 63 to 32.
-0x020  ERR_SENDER   RO     Records dropped for a sender ID out of range.
-                           16 bits, saturating, cleared by the core reset.
-0x024  ERR_CREDIT   RO     Records dropped for want of a credit. 16 bits,
-                           saturating, cleared by the core reset.
-0x030  PART0_STATUS RO     ``stat_word`` of partition 0.
-0x034  PART1_STATUS RO     ``stat_word`` of partition 1.
-0x038  PART2_STATUS RO     ``stat_word`` of partition 2.
-0x03C  PART3_STATUS RO     ``stat_word`` of partition 3.
-====== ============ ====== ===================================================
+========= ============ ====== ===================================================
+Offset    Name         Access Description
+========= ============ ====== ===================================================
+0x000     ID           RO     0x5741_0001 with ``LEAVES`` in bits 15:8
+                              (0x5741_1001 for 16 leaves).
+0x004     CTRL         WO     Bit 0 START: writing 1 requests a merge with the
+                              current mask. Reads zero.
+0x008     STATUS       RO     See below.
+0x010     ACTIVE_LO    RW     Active mask, senders 31 to 0.
+0x014     ACTIVE_HI    RW     Active mask, senders 63 to 32.
+0x020     ERR_SENDER   RO     Records dropped for a sender ID out of range.
+                              16 bits, saturating, cleared by the core reset.
+0x024     ERR_CREDIT   RO     Records dropped for want of a credit. 16 bits,
+                              saturating, cleared by the core reset.
+0x030+4n  PARTn_STATUS RO     ``stat_word`` of partition n (n = 0 to 3). Each
+                              16-bit half wraps in releases 1.1 and 1.2 and
+                              in the base of release 1.3, and saturates at
+                              0xFFFF in its metal revision.
+========= ============ ====== ===================================================
 
 STATUS
 ~~~~~~
@@ -156,7 +156,10 @@ cfg_active      in    16     Active leaves, read with ``cfg_start``.
 cfg_start       in    1      One-cycle pulse: start a merge.
 stat_word       out   32     Bits 15:0 records output in this merge;
                              bits 31:16 zero, and after the late change
-                             the records dropped in this merge.
+                             the records dropped in this merge. Each half
+                             wraps modulo 2^16 in releases 1.1 and 1.2 and
+                             in the base of release 1.3, and saturates at
+                             0xFFFF in its metal revision.
 stat_done       out   1      One-cycle pulse: the partition's part is over.
 test_mode       in    1      Test mode.
 scan_en         in    1      Scan shift enable.

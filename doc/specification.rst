@@ -649,8 +649,8 @@ clock buffers stand in three rows of their own below the macro row, a
 macro's second buffer two rows below its first and the branch buffer four
 rows below, so that their current spreads over three VSS rails and as many
 VDD rails. With all of them in one row, the VSS drop reached 1.034% at 1 GHz,
-over the partition's 1.0% share. The repair aims 20% under the slew limit, because
-some port buffers stand at the payload's end of the band and their long
+over the partition's 1.0% share. In release 1.2 the repair aims 20% under the
+slew limit, because some port buffers stand at the payload's end of the band and their long
 wires to the pin edge took an output pin to 0.36 ns at the top, against
 0.32 ns (runs/agg_partition_1ghz_signoff_1.rst,
 runs/agg_combiner_1ghz_signoff_1.rst). The top's settings are release
@@ -670,3 +670,192 @@ through routing, met every class instead: synthesis and repair aimed at the
 tighter clock build faster compare and sum paths. The loops therefore keep
 their RTL, and the grade's RTL is the late change's. The figures are in the
 trial records named above.
+
+Release 1.3
+-----------
+
+Release 1.3 lays out both levels of the 1 GHz grade again as a new base,
+with the port registers at the pin edge and with spare cells, and on that
+base makes a revision in metal and vias alone, which changes the status
+counters. The base levels keep the names, limits, outline, pins, pin order,
+macro row and function of release 1.2's levels. Release 1.1 (900 MHz) and
+release 1.2 keep their layouts and their wrapping status counters. Release
+1.2's layout is built from its own commit (50b0f41) and not from later ones,
+which build the base in its place.
+
+============================ ================= ========================================= ===============
+Level                        Module            Sign-off configuration                    Status counters
+============================ ================= ========================================= ===============
+``agg_partition_1ghz``       ``agg_partition`` ``signoff/agg_partition_1ghz.toml``       wrap
+``agg_combiner_1ghz``        ``agg_combiner``  ``signoff/agg_combiner_1ghz.toml``        wrap
+``agg_partition_1ghz_metal`` ``agg_partition`` ``signoff/agg_partition_1ghz_metal.toml`` saturate
+``agg_combiner_1ghz_metal``  ``agg_combiner``  ``signoff/agg_combiner_1ghz_metal.toml``  saturate
+============================ ================= ========================================= ===============
+
+Each metal level takes the locked limits of its base level.
+
+Pin-edge strip
+~~~~~~~~~~~~~~
+
+A port register is a flop whose D is reached from an input port, or whose
+output reaches an output port, through at most two buffers or inverters. In
+the base partition the flow finds these registers by that rule in the
+netlist, not from a list of names, and places them with every port buffer
+in a region along the pin edge (the strip). The strip is 12 um wide and as
+tall as the logic band (38.5 um), beside which the pins stand. The region
+is inclusive. Its members must stand inside it, and other cells such as
+leaf clock buffers, hold buffers and spares may stand there too.
+
+The port registers are about 575 scan flops of 0.36 um2, and with a buffer
+each they take about 250 um2. Packed at full density they would fill
+250 / 38.5 = 6.5 um of the band's width and leave no site for the cells that
+must share the strip: the leaf clock buffers of those registers, the hold
+buffers that the 20 ps minimum input delay calls for, the taps and the
+spare groups beside the output registers. At the placement density of 0.62
+the registers and buffers take 250 / (0.62 x 38.5) = 10.5 um, and the
+shared cells bring the strip to about 12 um (Design review, finding M4).
+
+The payload register of cycle D+3 is found in the same way, as the register
+behind each output register. It is placed in a second region, a column
+6 um wide over the band's height, centred halfway between the strip's
+inner edge (x = 13.1 um) and the mean west edge of the eight register files
+(x = 49.4 um), where their read data leaves. The column's centre is
+therefore at about x = 31 um.
+
+In release 1.2 no region held these cells, and 77 of the partition's 295
+port buffers stood more than 40 um from the pin edge. The 87 um wire from
+the buffer of ``out_data[230]`` took that pin to 0.36 ns of slew at the top,
+against 0.32 ns (runs/agg_combiner_1ghz_signoff_1.rst), which was closed
+by having repair aim 20% under the slew limit over the whole partition. The
+strip removes the cause, and the base drops that margin.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells stand in groups of one mix, all LVT. One tie cell in each group
+holds every spare input of the group low, and every spare output is left
+open.
+
+============= ====== ===================================================
+Cell          Number Use
+============= ====== ===================================================
+INVx2         2      inversion, buffering
+BUFx2         2      buffering
+NAND2x1       2      two-input gating
+NOR2x1        2      two-input gating
+NAND4xp75     2      second level of a 16-bit all-ones detect
+NOR4xp75      2      first level of a 16-bit all-ones detect
+AO21x1        1      and-or
+OA21x2        1      or-and
+XOR2x1        1      compare, parity
+SDFHx1        1      a new register bit, off the scan chains
+TIELOx1       1      holds the group's spare inputs low
+============= ====== ===================================================
+
+A group has 17 cells. The four-input gates keep a 16-bit all-ones detect to
+two levels: four NOR4 on the bits, taken from two groups, and one NAND4 of
+their outputs.
+
+The partition has 12 groups (204 cells, about 1% of its cells):
+
+* six on a grid of three columns and two rows over the logic band east of
+  the strip,
+* two at the strip's inner edge beside the output registers, at a third and
+  two thirds of the band's height,
+* two beside each half of the status counters, 2 um above and below the
+  mean position of that half's 16 flops after global placement.
+
+The top has 14 groups (238 cells) on a grid of two columns and seven rows
+along the spine between the partitions.
+
+The groups are placed after global placement and after the scan chains
+are stitched, which keeps the spare flops off the chains, and the detailed
+placement legalizes them with the rest. The spare gates, the tie cells and
+the tie nets are marked do-not-touch, so that repair and the clock tree
+leave them, and fill only fills the gaps between them.
+
+The spare flop is not marked, because the clock tree builder stops on a
+do-not-touch flop. Its clock pin is joined to the net of ``core_clk``
+before the tree is built, and the tree hangs it on the nearest leaf like any
+other register. A flop with a tied clock would be reached by no clock and
+fail the constraint check of the timing sign-off in every mode (Design
+review, finding M1). Its D, SI and SE are tied low.
+
+Cell counts, the SLVT share and the IR drop of both levels include the
+spares.
+
+Status counter margin
+~~~~~~~~~~~~~~~~~~~~~
+
+The base's layout constraints bound every path into ``stat_count_q`` and
+``stat_drop_q`` to 750 ps, 250 ps under the 1000 ps period. The sign-off
+constraints keep the period, and the base therefore keeps about 250 ps of
+setup slack at SS on these paths for the metal revision.
+
+The saturation adds four gate levels ahead of the increment, each built
+from spares with a wire to its group:
+
+#. a NOR4 on four of the counter's own QN outputs, high when those four
+   bits are all ones (four such gates),
+#. a NAND4 of the four NOR4 outputs, low when the counter is full,
+#. a NAND2 of that and the increment,
+#. an inverter, whose output is the gated increment.
+
+At SS these take about 170 ps, against the one gate (about 75 ps) first
+budgeted for the change (Design review, finding M2). The 250 ps kept
+leaves about 80 ps.
+
+In release 1.2's trial the output count class had +30.8 ps routed
+(runs/agg_partition_1ghz_place_1.rst). Synthesis mapped each counter as a
+ripple chain of 16 AND2 gates, almost all RVT, because the path met timing,
+and the routed counter flops stood apart. The bound makes repair build that
+chain fast.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+In the metal revision both halves of each partition's ``stat_word``
+(records output in this merge in bits 15:0, duplicates dropped in this
+merge in bits 31:16) saturate at 0xFFFF within a merge, as ``ERR_SENDER``
+and ``ERR_CREDIT`` already do, instead of wrapping modulo 2^16. Both halves
+are still cleared by ``cfg_start`` and by the core reset. The rest of the
+function is the base's. The RTL change is a patch on the grade's sources
+(eco/metal), and the equivalence check compares the changed partition's
+netlist with the patched RTL.
+
+No standard cell or macro is added, removed, resized or moved, fill
+included, and only metal and via layers may differ from the base's GDS.
+The metal levels' sign-off configurations check the cells against the
+base, and the metal-only GDS check compares the two streams layer by
+layer.
+
+======================================================= =====================
+ASAP7 layers                                            Against the base
+======================================================= =====================
+M1 to M9, V1 to V9                                      may differ
+well, fin, gate, active, the select and threshold       must be identical
+layers, LIG, LISD, V0
+======================================================= =====================
+
+The layers that must be identical belong to the placed cells and the fill,
+and a difference there would mean a changed cell. In the partition the
+router uses M2 to M5 and V1 to V4 and reaches the cells' M1 pins through
+V1. A change of the partition therefore differs on those layers only.
+
+The change is a make stage on the base partition's routed, filled and
+landed database. Its script finds by query, for each counter:
+
+* the counter's 16 flops,
+* its increment net, the net nearest the counter through which every path
+  from the payload stage to the counter passes,
+* the nearest free spares of the kinds above, and their tie pins.
+
+It then takes the spare inputs off the tie net and onto the counter's QN
+nets and the increment, moves the increment's loads onto the gated
+increment, destroys the wires of every net it touched, routes those nets
+again incrementally, and writes the database, DEF and GDS.
+
+The metal revision's top is the base top with its GDS merged again around
+the changed partition in all four placements. Its own layout is
+unchanged. Flat timing across both levels is the final word on the
+counters' paths.
