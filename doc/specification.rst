@@ -701,13 +701,17 @@ A port register is a flop whose D is reached from an input port, or whose
 output reaches an output port, through at most two buffers or inverters. In
 the base partition the flow finds these registers by that rule in the
 netlist, not from a list of names, and places them with every port buffer
-in a region along the pin edge (the strip). The strip is 12 um wide and as
-tall as the logic band (38.5 um), beside which the pins stand. The region
-is inclusive. Its members must stand inside it, and other cells such as
-leaf clock buffers, hold buffers and spares may stand there too.
+in a region along the pin edge (the strip), with the buffers and inverters
+between them and their ports. The strip reaches 12 um in from the pin edge
+and is as tall as the logic band (38.5 um), beside which the pins stand.
+Global placement keeps other cells out of the region, and so does the
+detailed placement, so the leaf clock buffers, hold buffers and spare groups
+that serve the strip stand at its inner edge.
 
-The port registers are about 575 scan flops of 0.36 um2, and with a buffer
-each they take about 250 um2. Packed at full density they would fill
+The port registers are about 575 scan flops of 0.36 um2 (the query finds
+572 in the base netlist, with 296 buffers and inverters between them and
+their ports, in the placement of ``make agg_partition_1ghz-place``), and
+with a buffer each they take about 250 um2. Packed at full density they would fill
 250 / 38.5 = 6.5 um of the band's width and leave no site for the cells that
 must share the strip: the leaf clock buffers of those registers, the hold
 buffers that the 20 ps minimum input delay calls for, the taps and the
@@ -722,8 +726,10 @@ inner edge (x = 13.1 um) and the mean west edge of the eight register files
 (x = 49.4 um), where their read data leaves. The column's centre is
 therefore at about x = 31 um.
 
-In release 1.2 no region held these cells, and 77 of the partition's 295
-port buffers stood more than 40 um from the pin edge. The 87 um wire from
+In release 1.2 no region held these cells. The floorplan check's port
+distance section, run on release 1.2's routed partition, finds 79 of its
+295 output buffers and 269 of its 570 port registers more than 40 um from
+the pin edge, and 351 registers and 322 buffers outside a 12 um strip. The 87 um wire from
 the buffer of ``out_data[230]`` took that pin to 0.36 ns of slew at the top,
 against 0.32 ns (runs/agg_combiner_1ghz_signoff_1.rst), which was closed
 by having repair aim 20% under the slew limit over the whole partition. The
@@ -756,7 +762,8 @@ A group has 17 cells. The four-input gates keep a 16-bit all-ones detect to
 two levels: four NOR4 on the bits, taken from two groups, and one NAND4 of
 their outputs.
 
-The partition has 12 groups (204 cells, about 1% of its cells):
+The partition has 12 groups (192 spares and 12 tie cells, 1.00% of its
+19,269 standard cells in the base of runs/agg_partition_1ghz_base_1.rst):
 
 * six on a grid of three columns and two rows over the logic band east of
   the strip,
@@ -765,12 +772,16 @@ The partition has 12 groups (204 cells, about 1% of its cells):
 * two beside each half of the status counters, 2 um above and below the
   mean position of that half's 16 flops after global placement.
 
-The top has 14 groups (238 cells) on a grid of two columns and seven rows
-along the spine between the partitions.
+The top has 20 groups (320 spares and 20 tie cells, 0.98% of its 32,767
+standard cells) on a grid of two columns and ten rows along the spine
+between the partitions.
 
 The groups are placed after global placement and after the scan chains
-are stitched, which keeps the spare flops off the chains, and the detailed
-placement legalizes them with the rest. The spare gates, the tie cells and
+are stitched, which keeps the spare flops off the chains. Each group is
+packed on legal sites in rows about 2 um wide from its point (about 2 by
+0.8 um in all) and fixed there, and the detailed placement moves the logic
+that global placement had put under it. A point that falls on a placement
+region moves east of the region. The spare gates, the tie cells and
 the tie nets are marked do-not-touch, so that repair and the clock tree
 leave them, and fill only fills the gaps between them.
 
@@ -792,12 +803,13 @@ The base's layout constraints bound every path into ``stat_count_q`` and
 constraints keep the period, and the base therefore keeps about 250 ps of
 setup slack at SS on these paths for the metal revision.
 
-The saturation adds four gate levels ahead of the increment, each built
-from spares with a wire to its group:
+The saturation adds four gate levels ahead of the counter's adder, each
+built from spares with a wire to its group:
 
 #. a NOR4 on four of the counter's own QN outputs, high when those four
    bits are all ones (four such gates),
-#. a NAND4 of the four NOR4 outputs, low when the counter is full,
+#. a NAND4 of the four NOR4 outputs, low when the counter is full
+   (``not_full``),
 #. a NAND2 of that and the increment,
 #. an inverter, whose output is the gated increment.
 
@@ -842,18 +854,31 @@ and a difference there would mean a changed cell. In the partition the
 router uses M2 to M5 and V1 to V4 and reaches the cells' M1 pins through
 V1. A change of the partition therefore differs on those layers only.
 
-The change is a make stage on the base partition's routed, filled and
-landed database. Its script finds by query, for each counter:
+Synthesis folds the increment into each counter's adder, so no single net
+carries it. The change is a make stage on the base partition's routed,
+filled and landed database (``make metal``). Its script finds by query, for
+each counter:
 
-* the counter's 16 flops,
-* its increment net, the net nearest the counter through which every path
-  from the payload stage to the counter passes,
+* the counter's 16 flops, as the registers that drive its half of
+  ``stat_word``,
+* the counter's own logic, traced back from the flops' D pins to other
+  registers, and the part of it that serves this counter alone,
+* every net that enters that part and depends on the payload stage's valid
+  register (``u_payload.stage_valid``),
 * the nearest free spares of the kinds above, and their tie pins.
 
-It then takes the spare inputs off the tie net and onto the counter's QN
-nets and the increment, moves the increment's loads onto the gated
-increment, destroys the wires of every net it touched, routes those nets
-again incrementally, and writes the database, DEF and GDS.
+A counter counts only while the valid register is high, so a full counter
+must see that register low. Each entering net is therefore
+gated with ``not_full``: a net that is low whenever the valid register is
+low is ANDed with it (NAND2 and inverter), and one that is high then is
+ORed with the counter's full flag (inverter and NAND2). The script follows
+each net back through buffers, inverters and AND, OR, AO and OA gates to
+decide which, and stops on any other cell. It then takes the spare inputs
+off the tie net, moves the entering pins onto the gated nets, destroys the
+wires of every net it touched, routes those nets again incrementally, and
+writes the database. The stock detailed route, with its antenna repair
+off because a diode would be a new cell, the final report and the GDS
+follow.
 
 The metal revision's top is the base top with its GDS merged again around
 the changed partition in all four placements. Its own layout is
