@@ -283,3 +283,25 @@ spare-lists:
 	$(PYTHON_EXE) scripts/spare_cells $(GRADE)/agg_combiner/final/agg_combiner.def \
 	  --min-share $(SPARE_SHARE) --max-distance 40 --mix $(SPARE_MIX) --lef $(GRADE)/top_views/agg_partition.lef \
 	  --csv doc/spares_agg_combiner.csv > /dev/null
+
+# pictures for the run records, generated here and committed: the base
+# partition with its spare cells selected, and the metal revision with the
+# spares that the change uses
+runs/agg_partition_1ghz_base_1.png: $(GRADE)/agg_partition/final/agg_partition.def doc/spares_agg_partition.csv flow/eco/picture.tcl
+	grep -o '^spare_[^,]*' doc/spares_agg_partition.csv > $(GRADE)/spares.txt
+	PICTURE_DEF=$< PICTURE_CELLS=$(GRADE)/spares.txt PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/eco/picture.tcl > $(GRADE)/picture.log 2>&1 || (tail -20 $(GRADE)/picture.log; exit 1)
+
+runs/metal_revision_1.png: $(METAL_PARTITION)/final/agg_partition.def doc/spares_agg_partition.csv flow/eco/picture.tcl
+	grep ',used$$' doc/spares_agg_partition.csv | cut -d, -f1 > $(METAL)/used.txt
+	PICTURE_DEF=$< PICTURE_CELLS=$(METAL)/used.txt PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/eco/picture.tcl > $(METAL)/picture.log 2>&1 || (tail -20 $(METAL)/picture.log; exit 1)
+
+# worst slew at the partitions' pins of the routed top, for the run records
+.PHONY: agg_combiner_1ghz-pin-slew
+agg_combiner_1ghz-pin-slew:
+	SLEW_LIBS="$(call PARTITION_LIBS,SS) $(GRADE)/top_views/agg_partition_slow.lib" \
+	  SLEW_DB=$(GRADE_TOP_RESULTS)/6_final.odb SLEW_SPEF=$(GRADE_TOP_RESULTS)/6_final.spef \
+	  SLEW_SDC=constraints/agg_combiner_1ghz/func.sdc \
+	  $(call pnr_script,flow/partition_pin_slew.tcl) > $(GRADE)/pin_slew.log 2>&1 || (tail -20 $(GRADE)/pin_slew.log; exit 1)
+	grep "^partition" $(GRADE)/pin_slew.log

@@ -57,3 +57,5 @@ release_1_2,agg_partition_1ghz,sign-off,35.7,0.0,2.6,0 (detailed route),0 (drc),
 release_1_2,agg_combiner_1ghz,sign-off,61.9,0.0,8.1,0 (detailed route),0 (drc),6548.9,runs/release_1_2.rst
 drc_cover_1ghz,agg_partition_1ghz,drc,,,,,0 (88 of 88 windows; 20 runs),,runs/drc_cover_1ghz.rst
 drc_cover_1ghz,agg_combiner_1ghz,drc,,,,,0 (115 of 115 own-wire windows; 212 of 459; 12 runs),,runs/drc_cover_1ghz.rst
+agg_partition_1ghz_base_0,agg_partition_1ghz,global route (registers alone in the strip),,,,14% of the die over (GRT-0116),not run,,runs/agg_partition_1ghz_base_1.rst
+agg_partition_1ghz_base_1,agg_partition_1ghz,sign-off,53.4,0.0,4.9,0 (detailed route),0 (drc),2950.6,runs/agg_partition_1ghz_base_1.rst

@@ -65,18 +65,18 @@ agg_partition,wire_length_um,146032
 agg_partition_1ghz,bench_cycles,4340
 agg_partition_1ghz,bench_ingress_per_kcycle,1000
 agg_partition_1ghz,bench_merge_per_kcycle,1000
-agg_partition_1ghz,cell_area_um2,2895.22
+agg_partition_1ghz,cell_area_um2,2950.63
 agg_partition_1ghz,core_area_um2,3748.43
 agg_partition_1ghz,die_area_um2,7630.08
 agg_partition_1ghz,excepted_endpoints,0
 agg_partition_1ghz,exceptions,6
-agg_partition_1ghz,hold_slack_ns,0.002647
+agg_partition_1ghz,hold_slack_ns,0.004939
 agg_partition_1ghz,period_ns,1
-agg_partition_1ghz,power_mw,71.8155
-agg_partition_1ghz,setup_slack_ns,0.035672
-agg_partition_1ghz,synth_cells,16112
+agg_partition_1ghz,power_mw,71.942
+agg_partition_1ghz,setup_slack_ns,0.05336
+agg_partition_1ghz,synth_cells,16061
 agg_partition_1ghz,timed_endpoints,27561
-agg_partition_1ghz,wire_length_um,147564
+agg_partition_1ghz,wire_length_um,170202
 agg_partition_eco,bench_cycles,4340
 agg_partition_eco,bench_ingress_per_kcycle,1000
 agg_partition_eco,bench_merge_per_kcycle,1000
