@@ -266,11 +266,12 @@ agg_partition_1ghz-pin-strip:
 	  CHECK_CONFIG='flow/agg_partition/config.mk $(GRADE_PARTITION_RESULTS)/outline.mk' \
 	  CHECK_PIN_STRIP=12 openroad -exit scripts/check_floorplan.tcl
 
-# only metal and via layers differ from the base, at both levels
+# only metal and via layers differ from the base, at both levels, and the
+# partition keeps the base's supply joins onto its register files
 metal-only-check:
 	$(PYTHON_EXE) scripts/metal_only_diff --revision $(GRADE)/agg_partition/final/agg_partition.gds \
 	  $(METAL_PARTITION)/final/agg_partition.gds $(GRADE)/agg_partition/final/agg_partition.def \
-	  $(METAL_PARTITION)/final/agg_partition.def
+	  $(METAL_PARTITION)/final/agg_partition.def $(PLATFORM_LEF)/fakeregfile_128x64.lef fakeregfile_128x64
 	$(PYTHON_EXE) scripts/metal_only_diff --revision $(GRADE)/agg_combiner/final/agg_combiner.gds \
 	  $(METAL_TOP)/final/agg_combiner.gds $(GRADE)/agg_combiner/final/agg_combiner.def \
 	  $(METAL_TOP)/final/agg_combiner.def
