@@ -18,19 +18,19 @@ agg_combiner,wire_length_um,348018
 agg_combiner_1ghz,bench_cycles,4340
 agg_combiner_1ghz,bench_ingress_per_kcycle,1000
 agg_combiner_1ghz,bench_merge_per_kcycle,1000
-agg_combiner_1ghz,cell_area_um2,6548.93
+agg_combiner_1ghz,cell_area_um2,6561.36
 agg_combiner_1ghz,core_area_um2,8224.68
 agg_combiner_1ghz,die_area_um2,42613.6
 agg_combiner_1ghz,excepted_endpoints,1908
 agg_combiner_1ghz,exceptions,23
-agg_combiner_1ghz,hold_slack_ns,0.008107
+agg_combiner_1ghz,hold_slack_ns,0.005968
 agg_combiner_1ghz,max_delays_ns,13
 agg_combiner_1ghz,period_ns,1
-agg_combiner_1ghz,power_mw,297.595
-agg_combiner_1ghz,setup_slack_ns,0.061915
-agg_combiner_1ghz,synth_cells,25734
+agg_combiner_1ghz,power_mw,297.695
+agg_combiner_1ghz,setup_slack_ns,0.072568
+agg_combiner_1ghz,synth_cells,25671
 agg_combiner_1ghz,timed_endpoints,87407
-agg_combiner_1ghz,wire_length_um,358473
+agg_combiner_1ghz,wire_length_um,372940
 agg_combiner_eco,bench_cycles,4340
 agg_combiner_eco,bench_ingress_per_kcycle,1000
 agg_combiner_eco,bench_merge_per_kcycle,1000
