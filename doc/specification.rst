@@ -552,7 +552,8 @@ the partition's part on it as before.
 
 ``stat_word[15:0]`` counts the records output in the current merge and
 ``stat_word[31:16]`` counts the records dropped. Both are cleared by
-``cfg_start`` and wrap modulo 2^16. The register block shows both halves in
+``cfg_start`` and wrap modulo 2^16 (the metal revision of release 1.3 makes
+them saturate, section Release 1.3). The register block shows both halves in
 ``PARTn_STATUS``.
 
 At egress an aggregate covers only the records that were not dropped. A key

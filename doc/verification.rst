@@ -235,3 +235,40 @@ runs/agg_combiner_1ghz_signoff_1.rst) the top's bench, goals (1000 and
 default draws are the same as the late change's, and so are their survivors
 (above). Since the bench is held as it is for the grade, these survivors get
 no new test here and stay listed as they are.
+
+Metal revision
+--------------
+
+The metal revision of release 1.3 makes both halves of each partition's
+``stat_word`` saturate (specification, section Release 1.3). Its bench is
+the grade's with a second patch (eco/metal/bench.patch), applied after the
+late change's, since the bench already has the twelve runs that the
+sign-off bench allows. The model holds each partition's two counts at
+0xFFFF instead of wrapping, and the ``duplicates`` run, which drove 65,540
+drops through one merge so that the drop count wrapped to 4, now sends
+65,536 kept records in the same merge, spread over all 16 leaves in sorted
+runs with keys from a range of 0x400 values, so that both halves stop.
+Three reads of ``PART0_STATUS`` then check the outcome directly: 0xFFFFFFFF
+at the end of that merge, zero after the next start, and 0x00030007 after a
+small merge of 3 drops and 7 kept records. The run grows from about 142,000
+to 277,000 cycles and takes 6.8 s, and all twelve runs take 12.8 s.
+
+Against the base function (the metal sources with the RTL patch taken back)
+the patched bench fails in ``duplicates`` and passes every other run::
+
+  BENCH FAIL PART0_STATUS at the end of the saturating merge: read of 030 returned 00040000, expected ffffffff
+  (test duplicates, status saturation, seed 1, 275851.800 ns, core cycle 275852)
+
+Four faults put into scratch copies of the patched RTL by hand are each
+caught by that run: only the drop count wrapping (0004ffff read), only the
+kept count wrapping (ffff0000), the kept count stopping at 0xFFFE
+(fffffffe), and a start that does not clear a saturated word (ffffffff in
+the clearing step).
+
+Known weaknesses of the patched bench:
+
+* The default mutant draw places no mutant in the new saturation logic, so
+  only the four faults above test it.
+* Only partition 0 saturates, and clearing by the core reset is not tried
+  from a saturated word, only from ordinary counts.
+* The partition's own bench is unchanged and never saturates.
