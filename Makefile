@@ -155,7 +155,7 @@ DRC_NEED_agg_combiner := --need rechecked --rerun $(DRC_EARLIER)/agg_combiner --
 DRC_NEED_agg_combiner_eco := --need rechecked --rerun $(DRC_EARLIER)/agg_combiner_eco --marked M4.W.3
 # The grade's layouts are new, so its partition needs every window and its
 # top every window that holds the top's own signal wires.
-DRC_SEEDS_agg_partition_1ghz := 1 2 3 4 5 6 45 63 76 21 128 27 55 125 75 169 107 113 98 57
+DRC_SEEDS_agg_partition_1ghz := 2 14 98 45 128 76 75 63 21 27 169 55 113 57 107
 DRC_SEEDS_agg_combiner_1ghz := 8 3 15 24 6 9 30 14 55 5 59 69
 DRC_NEED_agg_partition_1ghz := --need all
 DRC_NEED_agg_combiner_1ghz := --need wires

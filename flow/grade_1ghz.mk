@@ -236,7 +236,9 @@ handoff-metal: agg_combiner_1ghz-top-views metal $(foreach corner,$(CORNERS_OUT)
 	cp $(GRADE_TOP_RESULTS)/6_final.spef $(METAL_HANDOFF)/agg_combiner/agg_combiner.spef
 	cp $(GRADE_TOP_RESULTS)/6_final.odb $(METAL_HANDOFF)/agg_combiner/agg_combiner.odb
 	cp -r constraints/agg_combiner constraints/agg_combiner_1ghz $(METAL_HANDOFF)/agg_combiner/constraints
-	cp eco/agg_partition.patch eco/metal/*.patch $(METAL_HANDOFF)
+	mkdir -p $(METAL_HANDOFF)/metal
+	cp eco/agg_partition.patch $(METAL_HANDOFF)
+	cp eco/metal/*.patch $(METAL_HANDOFF)/metal
 	@echo "hand-off views of the metal revision in $(METAL_HANDOFF)"
 
 # own checks of the base and the metal revision
