@@ -60,3 +60,5 @@ drc_cover_1ghz,agg_combiner_1ghz,drc,,,,,0 (115 of 115 own-wire windows; 212 of 
 agg_partition_1ghz_base_0,agg_partition_1ghz,global route (registers alone in the strip),,,,14% of the die over (GRT-0116),not run,,runs/agg_partition_1ghz_base_1.rst
 agg_partition_1ghz_base_1,agg_partition_1ghz,sign-off,53.4,0.0,4.9,0 (detailed route),0 (drc),2950.6,runs/agg_partition_1ghz_base_1.rst
 agg_combiner_1ghz_base_1,agg_combiner_1ghz,sign-off,72.6,0.0,6.0,0 (detailed route),0 (drc),6561.4,runs/agg_combiner_1ghz_base_1.rst
+metal_revision_1,agg_partition_1ghz_metal,sign-off,53.4,0.0,4.9,0 (detailed route),0 (drc),2950.6,runs/metal_revision_1.rst
+metal_revision_1,agg_combiner_1ghz_metal,sign-off (frozen and its goals open: tool),72.6,0.0,6.0,0 (detailed route),0 (drc),6561.4,runs/metal_revision_1.rst

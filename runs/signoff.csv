@@ -31,6 +31,22 @@ agg_combiner_1ghz,setup_slack_ns,0.072568
 agg_combiner_1ghz,synth_cells,25671
 agg_combiner_1ghz,timed_endpoints,87407
 agg_combiner_1ghz,wire_length_um,372940
+agg_combiner_1ghz_metal,bench_cycles,4340
+agg_combiner_1ghz_metal,bench_ingress_per_kcycle,1000
+agg_combiner_1ghz_metal,bench_merge_per_kcycle,1000
+agg_combiner_1ghz_metal,cell_area_um2,6561.36
+agg_combiner_1ghz_metal,core_area_um2,8224.68
+agg_combiner_1ghz_metal,die_area_um2,42613.6
+agg_combiner_1ghz_metal,excepted_endpoints,1908
+agg_combiner_1ghz_metal,exceptions,23
+agg_combiner_1ghz_metal,hold_slack_ns,0.005955
+agg_combiner_1ghz_metal,max_delays_ns,13
+agg_combiner_1ghz_metal,period_ns,1
+agg_combiner_1ghz_metal,power_mw,297.702
+agg_combiner_1ghz_metal,setup_slack_ns,0.072568
+agg_combiner_1ghz_metal,synth_cells,25671
+agg_combiner_1ghz_metal,timed_endpoints,87407
+agg_combiner_1ghz_metal,wire_length_um,372940
 agg_combiner_eco,bench_cycles,4340
 agg_combiner_eco,bench_ingress_per_kcycle,1000
 agg_combiner_eco,bench_merge_per_kcycle,1000
@@ -77,6 +93,21 @@ agg_partition_1ghz,setup_slack_ns,0.05336
 agg_partition_1ghz,synth_cells,16061
 agg_partition_1ghz,timed_endpoints,27561
 agg_partition_1ghz,wire_length_um,170202
+agg_partition_1ghz_metal,bench_cycles,4340
+agg_partition_1ghz_metal,bench_ingress_per_kcycle,1000
+agg_partition_1ghz_metal,bench_merge_per_kcycle,1000
+agg_partition_1ghz_metal,cell_area_um2,2950.63
+agg_partition_1ghz_metal,core_area_um2,3748.43
+agg_partition_1ghz_metal,die_area_um2,7630.08
+agg_partition_1ghz_metal,excepted_endpoints,0
+agg_partition_1ghz_metal,exceptions,6
+agg_partition_1ghz_metal,hold_slack_ns,0.004938
+agg_partition_1ghz_metal,period_ns,1
+agg_partition_1ghz_metal,power_mw,71.9436
+agg_partition_1ghz_metal,setup_slack_ns,0.05336
+agg_partition_1ghz_metal,synth_cells,16059
+agg_partition_1ghz_metal,timed_endpoints,27561
+agg_partition_1ghz_metal,wire_length_um,170404
 agg_partition_eco,bench_cycles,4340
 agg_partition_eco,bench_ingress_per_kcycle,1000
 agg_partition_eco,bench_merge_per_kcycle,1000
