@@ -246,7 +246,7 @@ specification's section Release 1.3 carries each fix.
      - runs/agg_partition_1ghz_base_1.rst (spares in, timing and
        equivalence), runs/agg_combiner_1ghz_base_1.rst, the spare cell
        check; runs/metal_revision_1.rst (sign-off of both metal levels)
-     - open
+     - covered
    * - M2
      - With gates of at most three inputs the saturation is three gate
        levels on the counters' increment path, not one: six NOR, two NAND3
@@ -262,7 +262,7 @@ specification's section Release 1.3 carries each fix.
      - runs/agg_partition_1ghz_base_1.rst (the counters' slack),
        runs/metal_revision_1.rst (sign-off of both metal levels), the
        spare cell check, the metal-only GDS check
-     - open
+     - covered
    * - M3
      - A new bench run would make a thirteenth. The grade's design files
        list twelve runs, the most that the sign-off bench takes, and a
@@ -275,7 +275,7 @@ specification's section Release 1.3 carries each fix.
        bench is seen failing on the base function.
      - runs/metal_revision_1.rst (the bench at both metal levels, and the
        patched bench failing on the base function)
-     - open
+     - covered
    * - M4
      - The pin-edge strip was sized at full density. About 575 port
        registers and a buffer each take about 250 um2, 6.5 um of the
@@ -289,7 +289,7 @@ specification's section Release 1.3 carries each fix.
      - the port distance section of the floorplan check, seen failing on
        release 1.2's partition; runs/agg_partition_1ghz_base_1.rst (port
        distances, slew at the top's partition pins)
-     - open
+     - covered
 
 Checked and found to hold: the summed IR drop (the spare gates never
 switch, and the spare flops add under 0.3% to each level's registers), the
@@ -298,4 +298,7 @@ paths from the register files through D+3 to D+4 (+241.6 ps routed in
 release 1.2's trial, runs/agg_partition_1ghz_place_1.rst), the input
 registers' paths to the write data and to the leaves, and the frozen table
 of the metal levels' sign-off configurations for a change that only
-reconnects metal.
+reconnects metal. At the top that table could not be run: the command
+refuses a start with the final layout's content, which a metal revision's
+top has, so it stands open as a tool row in signoff/pending with the
+metal-only GDS check in its place.

@@ -325,3 +325,47 @@ top's, its GDS is merged again around the changed partition in all four
 placements, and its timing views are written around the changed
 partition's views. Its abstract must equal the base top's, which the rule
 that writes it compares.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The base's clock arrival, read as the tables above by the ``make
+flat-timing`` step on its sign-off outputs (runs/agg_combiner_1ghz_base_1.rst),
+replaces release 1.2's for release 1.3. The metal revision's is within 0.1 ps
+of it, since its clock nets are the base's. The register counts
+include the spare flops (12 in each partition, 20 at the top).
+
+========================= ======= ======== ========= ====== ======== ========= ======
+\                         \       SS                        FF
+------------------------- ------- ------------------------- -------------------------
+Top, ``core_clk``         Pins    Least    Greatest  Skew   Least    Greatest  Skew
+========================= ======= ======== ========= ====== ======== ========= ======
+top registers              11,506    283.4     365.7   82.3    150.9     202.0   51.1
+u_part0 clock pin               1    132.6     155.4   22.8     75.0      87.2   12.1
+u_part0 registers           4,112    271.2     358.7   87.5    155.6     210.5   54.9
+u_part0 register files         16    261.3     317.1   55.8    153.1     191.2   38.1
+u_part1 clock pin               1    133.1     156.0   22.9     75.5      87.7   12.2
+u_part1 registers           4,112    270.4     357.8   87.4    154.9     209.9   55.0
+u_part1 register files         16    260.5     316.2   55.7    152.6     190.6   37.9
+u_part2 clock pin               1    129.5     151.5   22.0     72.0      83.4   11.4
+u_part2 registers           4,112    267.2     353.8   86.6    151.8     206.1   54.2
+u_part2 register files         16    257.4     312.2   54.9    149.5     186.7   37.2
+u_part3 clock pin               1    129.5     151.5   22.0     72.0      83.4   11.4
+u_part3 registers           4,112    266.8     353.3   86.5    151.4     205.7   54.2
+u_part3 register files         16    256.9     311.7   54.8    149.2     186.3   37.2
+all                        28,018    256.9     365.7  108.7    149.2     210.5   61.4
+========================= ======= ======== ========= ====== ======== ========= ======
+
+========================= ======= ======== ========= ====== ======== ========= ======
+\                         \       SS                        FF
+------------------------- ------- ------------------------- -------------------------
+Base                      Pins    Least    Greatest  Skew   Least    Greatest  Skew
+========================= ======= ======== ========= ====== ======== ========= ======
+top, ``fab_clk``              298    119.8     144.5   24.7     62.6      76.4   13.8
+partition registers         4,112    160.4     228.0   67.6     86.6     130.0   43.3
+partition register files       16    149.3     186.3   36.9     83.8     110.7   26.8
+partition, all              4,128    149.3     228.0   78.7     83.8     130.0   46.1
+========================= ======= ======== ========= ====== ======== ========= ======
+
+All times are in ps. The partition rows are timed on the partition alone
+from its ``core_clk`` pin, the others from the top's clock ports.

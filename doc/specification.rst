@@ -734,7 +734,11 @@ the pin edge, and 351 registers and 322 buffers outside a 12 um strip. The 87 um
 the buffer of ``out_data[230]`` took that pin to 0.36 ns of slew at the top,
 against 0.32 ns (runs/agg_combiner_1ghz_signoff_1.rst), which was closed
 by having repair aim 20% under the slew limit over the whole partition. The
-strip removes the cause, and the base drops that margin.
+strip removes the cause, and the base drops that margin. In the base no
+port register or buffer stands deeper than 11.99 um from the pin edge
+(``make agg_partition_1ghz-pin-strip``), and no pin of the top is over the
+slew limit, the worst being a partition input at 0.274 ns at SS
+(runs/agg_combiner_1ghz_base_1.rst).
 
 Spare cells
 ~~~~~~~~~~~
@@ -794,7 +798,11 @@ fail the constraint check of the timing sign-off in every mode (Design
 review, finding M1). Its D, SI and SE are tied low.
 
 Cell counts, the SLVT share and the IR drop of both levels include the
-spares.
+spares: 19,269 standard cells with 2.0% SLVT and a drop of 0.58% at VDD and
+0.81% at VSS in the partition, 32,767 cells with 3.7% SLVT and 1.42% and
+1.84% at the top, 2.00% and 2.65% summed (runs/agg_partition_1ghz_base_1.rst,
+runs/agg_combiner_1ghz_base_1.rst). The drop figures rest on the register
+files' typical-only view and are estimates.
 
 Status counter margin
 ~~~~~~~~~~~~~~~~~~~~~
@@ -802,7 +810,9 @@ Status counter margin
 The base's layout constraints bound every path into ``stat_count_q`` and
 ``stat_drop_q`` to 750 ps, 250 ps under the 1000 ps period. The sign-off
 constraints keep the period, and the base therefore keeps about 250 ps of
-setup slack at SS on these paths for the metal revision.
+setup slack at SS on these paths for the metal revision: +305.4 ps into
+``stat_count_q`` and +312.4 ps into ``stat_drop_q`` with the router's
+extraction (runs/agg_partition_1ghz_base_1.rst).
 
 The saturation adds four gate levels ahead of the counter's adder, each
 built from spares with a wire to its group:
@@ -816,13 +826,17 @@ built from spares with a wire to its group:
 
 At SS these take about 170 ps, against the one gate (about 75 ps) first
 budgeted for the change (Design review, finding M2). The 250 ps kept
-leaves about 80 ps.
+leaves about 80 ps. The change as made took 63 ps and 69 ps of it, to
++242.0 ps and +243.6 ps, because the detect starts at the counters' own
+flops and overlaps the adder's carry (runs/metal_revision_1.rst).
 
 In release 1.2's trial the output count class had +30.8 ps routed
 (runs/agg_partition_1ghz_place_1.rst). Synthesis mapped each counter as a
 ripple chain of 16 AND2 gates, almost all RVT, because the path met timing,
 and the routed counter flops stood apart. The bound makes repair build that
-chain fast.
+chain fast: in the base the worst path into ``stat_count_q`` has 1 SLVT, 4
+LVT and 10 RVT cells, against none, 2 and 16 in release 1.2's routed
+partition.
 
 Metal revision
 ~~~~~~~~~~~~~~
@@ -840,7 +854,8 @@ No standard cell or macro is added, removed, resized or moved, fill
 included, and only metal and via layers may differ from the base's GDS.
 The metal levels' sign-off configurations check the cells against the
 base, and the metal-only GDS check compares the two streams layer by
-layer.
+layer. The revision adds, removes, resizes and moves no cell, and changes
+M2 to M5 and V1 to V4 alone, at both levels (runs/metal_revision_1.rst).
 
 ======================================================= =====================
 ASAP7 layers                                            Against the base
@@ -884,4 +899,5 @@ follow.
 The metal revision's top is the base top with its GDS merged again around
 the changed partition in all four placements. Its own layout is
 unchanged. Flat timing across both levels is the final word on the
-counters' paths.
+counters' paths, and it passes in every mode and corner (setup +51.8 ps,
+hold +23.4 ps at SS and +4.9 ps at FF, runs/metal_revision_1.rst).
