@@ -6,16 +6,51 @@ distinct key, in ascending key order, at one record a cycle. It is built in
 ASAP7 as a top level, `agg_combiner`, around four placements of one hardened
 partition, `agg_partition`, each holding eight two-port SRAM macros (32 in
 all), in two speed grades on one outline: 900 MHz (release 1.1, frozen and
-with the late change) and 1 GHz (release 1.2, with the late change's
-function).
+with the late change) and 1 GHz (release 1.3: a new base of the grade, with
+the late change's function, the port registers at the pin edge and spare
+cells, and on it a revision in metal and vias alone whose status counters
+saturate).
 
 ![The routed die: four partitions with their rows of eight register files, the spine between them, the 10 um channels and the pin fields](runs/agg_combiner_overview.png)
 
 The picture is drawn by `make agg_combiner-overview` from the routed DEFs
 (`flow/agg_combiner/overview.py`), with the power grid left out.
 
-**Release 1.2, commit 50b0f41: the 1 GHz grade is signed off at both
-levels, and release 1.1 stays signed off.** One `make signoff` run from a
+**Release 1.3, commit 2c025a6: the 1 GHz base is signed off at both
+levels, and its metal revision at the partition; the metal revision's top
+passes every check but one that the sign-off command cannot run.** The base
+(`agg_partition_1ghz`, `agg_combiner_1ghz`) lays the grade out again on
+release 1.2's outline, pins, pin order and macro row, with every port
+register and port buffer of the partition within 12 um of the pin edge, the
+payload register halfway to the register files, and spare cells at both
+levels (192 in the partition, 1.00%; 320 at the top, 0.98%). Both levels
+give `SIGNOFF PASS` (runs/agg_partition_1ghz_base_1.rst,
+runs/agg_combiner_1ghz_base_1.rst). The metal revision
+(`agg_partition_1ghz_metal`, `agg_combiner_1ghz_metal`) makes both halves of
+each partition's status word saturate, from 16 spare cells and new wires
+alone: no cell is added, removed, resized or moved, and only M2 to M5 and
+V1 to V4 differ from the base's GDS (runs/metal_revision_1.rst). Its
+partition gives `SIGNOFF PASS`. Its top, whose own layout is the base
+top's, passes every check but `frozen`, which stops because its start has
+the final layout's content, and the zero-change goals that that check
+measures: both stand in signoff/pending as 'tool:' rows, the project's
+metal-only GDS check (`make metal-only-check`) stands in for them, and the
+top's verdict is `SIGNOFF OPEN`. Flat timing, the scan flush, the drop sum
+and every own check pass across both levels of the base and of the
+revision. The figures of this paragraph come from sign-off runs of the
+working build at 2c025a6; the clean `make signoff` of the release commit is
+recorded in runs/release_1_3.rst.
+
+Release 1.2's layout (commit 50b0f41) is built from that commit and not
+from later ones, which build the new base in its place. A known weakness of
+releases 1.1 and 1.2 is their port buffers away from the pin edge: 87 of
+release 1.1's 279 output port buffers and 79 of release 1.2's 295 stand
+more than 40 um from it (the floorplan check's port distance section), and
+release 1.2 needed a 20% slew margin over its whole partition because of
+them.
+
+**Release 1.2, commit 50b0f41: the 1 GHz grade's first layout, signed off
+at both levels.** One `make signoff` run from a
 clean checkout of 50b0f41 gives `SIGNOFF PASS` for all six configurations
 and passes every own check (runs/release_1_2.rst). The grade
 (`agg_partition_1ghz`, `agg_combiner_1ghz`) closes the same RTL as the late
@@ -102,32 +137,43 @@ and timing through the SRAMs rest on their typical-only view and are
 estimates; the SRAM arcs are derated 10%.
 
 The second table gives the 1 GHz grade's targets (the specification's
-section Speed grade 1 GHz) against release 1.2's `make signoff` run of
-50b0f41 (runs/release_1_2.rst); targets that the grade shares with release
-1.1 keep their limits.
+sections Speed grade 1 GHz and Release 1.3) for release 1.2 (its `make
+signoff` run of 50b0f41, runs/release_1_2.rst), release 1.3's base and
+release 1.3's metal revision (the sign-off runs and checks of the working
+build at 2c025a6, runs/agg_partition_1ghz_base_1.rst,
+runs/agg_combiner_1ghz_base_1.rst, runs/metal_revision_1.rst). Targets that
+the grade shares with release 1.1 keep their limits. Flat timing is `make
+flat-timing` on both levels' sign-off outputs; hold is at SS and FF.
 
-| Target, 1 GHz grade | Limit | Measured | Run | Commit |
+| Target, 1 GHz grade | Limit | Release 1.2 | Release 1.3 base | Release 1.3 metal revision |
 |---|---|---|---|---|
-| Ingress and merge throughput, keys spread evenly | 1000 per kcycle each | 1000 and 1000 | release 1.2, top `goals` | 50b0f41 |
-| Core clock setup at SS (1000 ps, 5% OCV, 35 ps uncertainty) | >= 0 | partition +35.7 ps, top +61.9 ps, flat +35.0 ps | release 1.2 | 50b0f41 |
-| Core clock hold (8 ps uncertainty), SS / FF | >= 0 | partition +11.6 / +2.6 ps, top +26.5 / +8.1 ps, flat +26.3 / +2.6 ps | release 1.2 | 50b0f41 |
-| Fabric clock (2000 ps, asynchronous): setup SS, hold SS / FF | >= 0 | flat +128.6 ps, +30.1 / +8.8 ps; `crossings` passes | release 1.2, flat `clock_slack.txt` | 50b0f41 |
-| Ingress budget (500 ps in): setup SS, hold SS / FF | >= 0 | +180.3 ps, +45.4 / +23.5 ps | release 1.2, flat `port_slack.txt` | 50b0f41 |
-| Credit budget (445 ps out) | >= 0 | +114.9 ps, +207.4 / +114.1 ps | same | 50b0f41 |
-| Egress budget (445 ps out, 500 ps on `egr_ready`) | >= 0 | +67.4 ps, +38.4 / +25.0 ps | same | 50b0f41 |
-| AHB-Lite budget (1000 ps in and out) | >= 0 | +250.9 ps, +34.9 / +10.9 ps | same | 50b0f41 |
-| Shift and capture modes (10 ns) | >= 0 | flat setup +4,933 ps, hold +26.5 / +2.6 ps | release 1.2 | 50b0f41 |
-| Latency: five cycles in the partition, six more at the top | <= 5, <= 6 cycles | held by the assertions `pop_to_output` and `egress_latency` in every testbench run | release 1.2, `bench` and `gatesim` | 50b0f41 |
-| Cells as placed | about 117,000 | partition 18,629 each, top 32,554, all levels 107,070 (logic cells 16,094 / 25,690 / 90,066) | release 1.2, `placement` and `levels` | 50b0f41 |
-| Scan chains | <= 320 flops | 104 chains (40 top, 64 partition), longest 296, all flushed | release 1.2, `make agg_combiner-scan-shift` | 50b0f41 |
-| Outline, pins, pin order, register files | release 1.1's | partition outline, pins and pin order by the `frozen` check against the late change's partition; abstract byte for byte the same; 8 register files unmoved (`scripts/macros_unmoved`); die 7,630.08 and 42,613.6 um2 | release 1.2 | 50b0f41 |
-| Partition utilization at start | 53% | 52.6% on release 1.1's core (runs/agg_partition_1ghz_place_1.rst) | trial | fde7486 |
-| Routing layers, channels | as release 1.1 | partition M2 to M5, grid M6; top M2 to M7, grid M8 and M9; channels 9.99 um | release 1.2, `routing`, floorplan checks | 50b0f41 |
-| SLVT share | <= 32% of cells | partition 1.3%, top 2.3% | release 1.2, `make vt-share` | 50b0f41 |
-| Static IR drop: partition / top / both levels | 1.0% / 2.0% / 3% | VDD 0.58% / 1.42% / 2.00%, VSS 0.53% / 1.83% / 2.36% | release 1.2, `ir`, `make ir-sum` | 50b0f41 |
-| Sign-off, partition / top | SIGNOFF PASS | PASS (30 checks) / PASS (30 checks), and under `--release` | runs/release_1_2.rst | 50b0f41 |
-| DRC over the grade's windows | every partition window; every top window with the top's own signal wires | partition 88 of 88 (20 runs), top 115 of 115 (12 runs); every run passes | runs/drc_cover_1ghz.rst, `make drc-cover-1ghz` | 50b0f41 layouts |
-| Release 1.1 unchanged | byte-identical | final DEFs, netlists and flat timing outputs of all four 900 MHz configurations equal release 1.1's run; all four give SIGNOFF PASS | release 1.2, `make release-1-1-unchanged` | 50b0f41 |
+| Ingress and merge throughput, keys spread evenly | 1000 per kcycle each | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
+| Core clock setup at SS (1000 ps, 5% OCV, 35 ps uncertainty) | >= 0 | partition +35.7 ps, top +61.9 ps, flat +35.0 ps | +53.4, +72.6, flat +51.8 ps | +53.4, +72.6, flat +51.8 ps |
+| Core clock hold (8 ps uncertainty), SS / FF | >= 0 | partition +11.6 / +2.6 ps, top +26.5 / +8.1 ps, flat +26.3 / +2.6 ps | +13.1 / +4.9, +26.0 / +6.0, flat +23.4 / +4.9 ps | +12.4 / +4.9, +26.0 / +6.0, flat +23.4 / +4.9 ps |
+| Fabric clock (2000 ps, asynchronous): setup SS, hold SS / FF | >= 0 | flat +128.6 ps, +30.1 / +8.8 ps | flat +129.1 ps, +26.0 / +5.9 ps | flat +128.0 ps, +26.0 / +5.9 ps |
+| Ingress budget (500 ps in): setup SS, hold SS / FF | >= 0 | +180.3 ps, +45.4 / +23.5 ps | +126.8 ps, +56.1 / +21.7 ps | +125.7 ps, +55.0 / +20.7 ps |
+| Credit budget (445 ps out) | >= 0 | +114.9 ps, +207.4 / +114.1 ps | +126.0 ps, +200.3 / +99.6 ps | +124.9 ps, +199.2 / +98.6 ps |
+| Egress budget (445 ps out, 500 ps on `egr_ready`) | >= 0 | +67.4 ps, +38.4 / +25.0 ps | +78.5 ps, +50.6 / +34.9 ps | +77.4 ps, +49.5 / +34.0 ps |
+| AHB-Lite budget (1000 ps in and out) | >= 0 | +250.9 ps, +34.9 / +10.9 ps | +329.3 ps, +26.0 / +5.9 ps | +329.3 ps, +26.0 / +5.9 ps |
+| Latency: five cycles in the partition, six more at the top | <= 5, <= 6 cycles | held by the assertions `pop_to_output` and `egress_latency` in every testbench run | the same | the same |
+| Status counters | wrap (1.2, base); saturate at 0xFFFF (metal revision) | wrap | wrap | saturate; the patched bench reads 0xFFFFFFFF and fails on the base function |
+| Port registers and buffers within 12 um of the pin edge | every one | 351 registers and 322 buffers outside; 79 of 295 output buffers over 40 um | all (deepest 11.99 um) | all (the base's cells) |
+| Worst slew at the top's partition pins, SS | <= 0.32 ns | 0.304 ns (output pins, router's extraction) with a 20% partition margin | 0.274 ns (sign-off, `u_part3/test_mode`); outputs 0.213 ns, no margin | the same |
+| Spare cells | about 1% | none | partition 192 (1.00%), top 320 (0.98%), worst reach 24.5 / 21.6 um | 16 of the partition's used |
+| Status counters' setup slack at SS, the change's budget | about 250 ps in the base | +82.4 / +97.0 ps | +305.4 / +312.4 ps (router's extraction) | +242.0 / +243.6 ps |
+| Cells as placed | about 117,000 | partition 18,629 each, top 32,554, all levels 107,070 | partition 19,269, top 32,767, all levels 109,843 (logic cells 89,799) | the same cells |
+| Metal-only bound | no cell added, removed, resized or moved; only metal and via layers differ | | | 0, 0, 0, 0 (partition `frozen`); M2 to M5 and V1 to V4 alone at both levels (`make metal-only-check`) |
+| Scan chains | <= 320 flops | 104 chains, longest 296, all flushed | the same, spare flops off the chains | the same |
+| Outline, pins, pin order, register files | release 1.1's | held (`frozen`, `scripts/macros_unmoved`) | held, abstract byte for byte release 1.2's | held |
+| SLVT share | <= 32% of cells | partition 1.3%, top 2.3% | 2.0%, 3.7% | 2.0%, 3.7% |
+| Static IR drop: partition / top / both levels | 1.0% / 2.0% / 3% | VDD 0.58 / 1.42 / 2.00%, VSS 0.53 / 1.83 / 2.36% | VDD 0.58 / 1.42 / 2.00%, VSS 0.81 / 1.84 / 2.65% | the same |
+| Power, whole block (workload, TT) | | 297.6 mW | 297.7 mW | 297.7 mW |
+| Sign-off, partition / top | SIGNOFF PASS | PASS / PASS, and under `--release` | PASS (29 checks) / PASS (29 checks) | PASS (29 checks) / OPEN: `frozen` and its goals stand as 'tool:' rows |
+| DRC over every window | every partition window; every top window with the top's own signal wires | 88 of 88, 115 of 115 (runs/drc_cover_1ghz.rst) | runs/drc_cover_1ghz_base.rst | the metal levels' own sign-off draws |
+| Release 1.1 unchanged | byte-identical | all four 900 MHz configurations | runs/release_1_3.rst | |
+
+The drop and power figures rest on the register files' typical-only view
+and are estimates, as are the paths through them.
 
 ## Documents
 
@@ -142,7 +188,7 @@ section Speed grade 1 GHz) against release 1.2's `make signoff` run of
   and skew, resets, link partner and software rules for chip integration.
 - `runs/`: the table of runs (`runs/runs.csv`), the recorded sign-off figures
   (`runs/signoff.csv`) and a record of each run that decided something, the
-  releases among them (`runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`).
+  releases among them (`runs/release_1_3.rst`, `runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`).
 
 ## Building and checking
 
@@ -152,20 +198,22 @@ the ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, and the
 sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off. Where the command itself cannot judge an
 item, the row in `signoff/pending` says so with a reason that starts with
-'tool:', and a check of the project's own stands in for it. No such row is
-open today.
+'tool:', and a check of the project's own stands in for it. Two such rows are
+open today, for the metal revision's top (signoff/pending, runs/metal_revision_1.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (`.ci/run`): the testbench with its throughput figures, coverage and mutants at both levels, the testbench of the 1 GHz grade at both levels, the partition from synthesis through placement with its placed-design, floorplan, SLVT and equivalence checks, the early sign-off run of both levels, the four-state reset check and the partition's scan flush. It closes with a count of passed and failed steps. |
+| `make ci` | What CI runs (`.ci/run`): the testbench with its throughput figures, coverage and mutants at both levels, the testbench of the 1 GHz grade and of its metal revision at both levels, the partition from synthesis through placement with its placed-design, floorplan, SLVT and equivalence checks, the early sign-off run of both levels, the four-state reset check and the partition's scan flush. It closes with a count of passed and failed steps. |
 | `make layouts` | Both levels from the sources to GDS, the partition first, then the late change (`make eco`), then the 1 GHz grade (`make layouts-1ghz`). |
 | `make eco` | The late change: the RTL patch in `eco/` applied to a copy of the sources, the changed partition synthesized and taken on by the frozen routed partition, its views, and the frozen top merged around it. |
-| `make handoff` | GDS, DEF, database, abstract, timing views by corner, netlist, parasitics and constraints of both levels, of the late change and of the 1 GHz grade (in its own folder, `build/handoff/1ghz`), in `build/handoff`. |
-| `make signoff` | `make layouts`, the whole sign-off run of both levels, then flat timing across both levels, the scan flush of all 104 chains, the landing stage's GDS check (`make agg_partition-landings-check`), the sum of both levels' IR drop, the SLVT share, the floorplan checks and the four-state reset check; then the same for the late change; then the comparison of release 1.1's outputs with its release run (`make release-1-1-unchanged`); then the same checks for the 1 GHz grade, with the grade's register files held where release 1.1 has them. It closes with a count of passed and failed steps. |
-| `make signoff-1ghz` | The 1 GHz grade alone: its layouts (`make layouts-1ghz`), the whole sign-off run of both its levels and the checks across them. |
+| `make handoff` | GDS, DEF, database, abstract, timing views by corner, netlist, parasitics and constraints of both levels, of the late change, of the 1 GHz grade (in its own folder, `build/handoff/1ghz`) and of its metal revision (`build/handoff/1ghz_metal`), in `build/handoff`. |
+| `make signoff` | `make layouts`, the whole sign-off run of both levels, then flat timing across both levels, the scan flush of all 104 chains, the landing stage's GDS check (`make agg_partition-landings-check`), the sum of both levels' IR drop, the SLVT share, the floorplan checks and the four-state reset check; then the same for the late change; then the comparison of release 1.1's outputs with its release run (`make release-1-1-unchanged`); then the same checks for the 1 GHz grade, with the grade's register files held where release 1.1 has them, the port distances against the pin strip and the spare cell checks; then the metal revision's sign-off runs, flat timing, scan flush, drop sum, SLVT share, spare check and metal-only GDS check. It closes with a count of passed and failed steps. |
+| `make signoff-1ghz` | The 1 GHz grade alone: its layouts (`make layouts-1ghz`, the metal revision included), the whole sign-off run of both its levels and of its metal revision, and the checks across them. |
+| `make metal` | The metal revision: the change on the base's routed partition, its views, and the base top merged around it. |
 | `make drc-cover` | The sign-off command's DRC alone with further seeds on both partitions and both tops, over every window that the landing stage changed (runs/drc_cover_3.rst), and on the 1 GHz grade over every window of its partition and every window with its top's own wires (`make drc-cover-1ghz`, runs/drc_cover_1ghz.rst); outside CI and `make signoff`. |
 | `make bench` | The testbench, coverage and mutant checks of both levels. |
 | `make bench-1ghz` | The testbench of both levels of the 1 GHz grade at its period. |
+| `make bench-metal` | The patched testbench of both levels of the metal revision. |
 | `make help` | Every target. |
 
 `build/` holds every generated file and is not committed.
