@@ -156,7 +156,7 @@ DRC_NEED_agg_combiner_eco := --need rechecked --rerun $(DRC_EARLIER)/agg_combine
 # The grade's layouts are new, so its partition needs every window and its
 # top every window that holds the top's own signal wires.
 DRC_SEEDS_agg_partition_1ghz := 2 14 98 45 128 76 75 63 21 27 169 55 113 57 107
-DRC_SEEDS_agg_combiner_1ghz := 8 3 15 24 6 9 30 14 55 5 59 69
+DRC_SEEDS_agg_combiner_1ghz := 15 20 30 24 9 6 27 14 3 59 31 62
 DRC_NEED_agg_partition_1ghz := --need all
 DRC_NEED_agg_combiner_1ghz := --need wires
 # the DEFs that a level's GDS is streamed from, the partition's among them for a top
