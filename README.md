@@ -169,7 +169,7 @@ flat-timing` on both levels' sign-off outputs; hold is at SS and FF.
 | Static IR drop: partition / top / both levels | 1.0% / 2.0% / 3% | VDD 0.58 / 1.42 / 2.00%, VSS 0.53 / 1.83 / 2.36% | VDD 0.58 / 1.42 / 2.00%, VSS 0.81 / 1.84 / 2.65% | the same |
 | Power, whole block (workload, TT) | | 297.6 mW | 297.7 mW | 297.7 mW |
 | Sign-off, partition / top | SIGNOFF PASS | PASS / PASS, and under `--release` | PASS (29 checks) / PASS (29 checks) | PASS (29 checks) / OPEN: `frozen` and its goals stand as 'tool:' rows |
-| DRC over every window | every partition window; every top window with the top's own signal wires | 88 of 88, 115 of 115 (runs/drc_cover_1ghz.rst) | runs/drc_cover_1ghz_base.rst | the metal levels' own sign-off draws |
+| DRC over every window | every partition window; every top window with the top's own signal wires | 88 of 88, 115 of 115 (runs/drc_cover_1ghz.rst) | 88 of 88 (15 runs), 115 of 115 (12 runs); every run passes (runs/drc_cover_1ghz_base.rst, `make drc-cover-1ghz`) | the metal levels' own sign-off draws |
 | Release 1.1 unchanged | byte-identical | all four 900 MHz configurations | runs/release_1_3.rst | |
 
 The drop and power figures rest on the register files' typical-only view
