@@ -210,7 +210,7 @@ open today, for the metal revision's top (signoff/pending, runs/metal_revision_1
 | `make signoff` | `make layouts`, the whole sign-off run of both levels, then flat timing across both levels, the scan flush of all 104 chains, the landing stage's GDS check (`make agg_partition-landings-check`), the sum of both levels' IR drop, the SLVT share, the floorplan checks and the four-state reset check; then the same for the late change; then the comparison of release 1.1's outputs with its release run (`make release-1-1-unchanged`); then the same checks for the 1 GHz grade, with the grade's register files held where release 1.1 has them, the port distances against the pin strip and the spare cell checks; then the metal revision's sign-off runs, flat timing, scan flush, drop sum, SLVT share, spare check and metal-only GDS check. It closes with a count of passed and failed steps. |
 | `make signoff-1ghz` | The 1 GHz grade alone: its layouts (`make layouts-1ghz`, the metal revision included), the whole sign-off run of both its levels and of its metal revision, and the checks across them. |
 | `make metal` | The metal revision: the change on the base's routed partition, its views, and the base top merged around it. |
-| `make drc-cover` | The sign-off command's DRC alone with further seeds on both partitions and both tops, over every window that the landing stage changed (runs/drc_cover_3.rst), and on the 1 GHz grade over every window of its partition and every window with its top's own wires (`make drc-cover-1ghz`, runs/drc_cover_1ghz.rst); outside CI and `make signoff`. |
+| `make drc-cover` | The sign-off command's DRC alone with further seeds on both partitions and both tops, over every window that the landing stage changed (runs/drc_cover_3.rst), and on the 1 GHz grade over every window of its partition and every window with its top's own wires (`make drc-cover-1ghz`, runs/drc_cover_1ghz.rst for release 1.2's layouts and runs/drc_cover_1ghz_base.rst for release 1.3's base); outside CI and `make signoff`. |
 | `make bench` | The testbench, coverage and mutant checks of both levels. |
 | `make bench-1ghz` | The testbench of both levels of the 1 GHz grade at its period. |
 | `make bench-metal` | The patched testbench of both levels of the metal revision. |
