@@ -64,3 +64,7 @@ metal_revision_1,agg_partition_1ghz_metal,sign-off,53.4,0.0,4.9,0 (detailed rout
 metal_revision_1,agg_combiner_1ghz_metal,sign-off (frozen and its goals open: tool),72.6,0.0,6.0,0 (detailed route),0 (drc),6561.4,runs/metal_revision_1.rst
 drc_cover_1ghz_base,agg_partition_1ghz,drc,,,,,0 (88 of 88 windows; 15 runs),,runs/drc_cover_1ghz_base.rst
 drc_cover_1ghz_base,agg_combiner_1ghz,drc,,,,,0 (115 of 115 own-wire windows; 227 of 459; 12 runs),,runs/drc_cover_1ghz_base.rst
+release_1_3,agg_partition_1ghz,sign-off,53.4,0.0,4.9,0 (detailed route),0 (drc),2950.6,runs/release_1_3.rst
+release_1_3,agg_combiner_1ghz,sign-off,72.6,0.0,6.0,0 (detailed route),0 (drc),6561.4,runs/release_1_3.rst
+release_1_3,agg_partition_1ghz_metal,sign-off,53.4,0.0,4.9,0 (detailed route),0 (drc),2950.6,runs/release_1_3.rst
+release_1_3,agg_combiner_1ghz_metal,sign-off (frozen and its goals open: tool),72.6,0.0,6.0,0 (detailed route),0 (drc),6561.4,runs/release_1_3.rst

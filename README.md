@@ -37,9 +37,13 @@ measures: both stand in signoff/pending as 'tool:' rows, the project's
 metal-only GDS check (`make metal-only-check`) stands in for them, and the
 top's verdict is `SIGNOFF OPEN`. Flat timing, the scan flush, the drop sum
 and every own check pass across both levels of the base and of the
-revision. The figures of this paragraph come from sign-off runs of the
-working build at 2c025a6; the clean `make signoff` of the release commit is
-recorded in runs/release_1_3.rst.
+revision. One `make signoff` run from a clean checkout of 2c025a6 (210
+minutes) gives `SIGNOFF PASS` for seven of the eight configurations and
+`SIGNOFF OPEN` for the metal revision's top, passes all 40 steps, rebuilds
+release 1.1's outputs byte for byte, and reproduces every figure of the
+working build; the base partition and the metal partition pass the release
+bars (`--release`), and the base top was not run under them for time
+(runs/release_1_3.rst).
 
 Release 1.2's layout (commit 50b0f41) is built from that commit and not
 from later ones, which build the new base in its place. A known weakness of
