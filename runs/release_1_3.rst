@@ -71,6 +71,13 @@ among them, and it has nothing open. The metal revision's top gives
 stand as 'tool:' rows in signoff/pending, and the release bars take nothing
 open.
 
+Hand-off
+--------
+
+``make handoff`` in the same checkout, after the run, built the hand-off
+views of every level in build/handoff (145 files with their MD5SUMS list),
+42 of them the metal revision's in build/handoff/1ghz_metal.
+
 CI
 --
 
