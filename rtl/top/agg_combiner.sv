@@ -91,6 +91,8 @@ module agg_combiner (
   logic                   snapshot_capture;
   logic                   snapshot_complete;
   logic                   snapshot_arrived;
+  logic                   status_pending;
+  logic                   status_running;
   logic [STATUS_BITS-1:0] core_status;
   logic [STATUS_BITS-1:0] fab_status;
   logic [15:0]            snap_err_sender;
@@ -349,12 +351,18 @@ module agg_combiner (
     .start_mask        (start_mask)
   );
 
+  // A start stays pending for one cycle after the merge before it ends or
+  // after it is accepted on an idle core. The snapshot counts that cycle as
+  // running, so PENDING never reads 1 with RUNNING 0.
+  assign status_pending = pending && running;
+  assign status_running = running || pending;
+
   // ERR_SENDER crosses only where the range check exists
   if (SENDER_CHECK) begin : g_sender_errors
-    assign core_status = {pending, running, err_sender, err_credit, part_stat_word};
+    assign core_status = {status_pending, status_running, err_sender, err_credit, part_stat_word};
     assign snap_err_sender = fab_status[159:144];
   end else begin : g_no_sender_errors
-    assign core_status = {pending, running, err_credit, part_stat_word};
+    assign core_status = {status_pending, status_running, err_credit, part_stat_word};
     assign snap_err_sender = '0;
   end
 
