@@ -68,7 +68,9 @@ Clocks and resets
 -----------------
 
 ``core_clk`` (900 MHz) and ``fab_clk`` (450 MHz) are asynchronous to each
-other and need no phase relation. Both resets may be asserted at any time,
+other and need no phase relation. Either clock may run below its timed
+frequency, provided the ``fab_clk`` period is at least the ``core_clk``
+period. Every bound given in cycles holds at any such ratio. Both resets may be asserted at any time,
 asynchronously, and must be held low for at least 16 cycles of each clock with
 both clocks running. The block needs no reset sequence between the two
 domains.

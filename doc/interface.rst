@@ -60,7 +60,9 @@ counter for ``crd_sender``. The partner's counters are reset with
 ``core_rst_n`` and must count from the 16th rising edge after it rises. The
 first beat after reset comes no earlier than the 32nd. The grants after reset
 are one beat of 16 for each sender below ``4 x LEAVES``. A sender never holds
-more than 16 credits plus its records in the combiner.
+more than 16 credits plus its records in the combiner. A beat on offer when
+``core_rst_n`` falls may still be transferred at the next rising edge of
+``core_clk``. After it, ``crd_valid`` is low while ``core_rst_n`` is low.
 
 Egress
 ~~~~~~
@@ -68,7 +70,9 @@ Egress
 A transfer happens at each rising edge with ``egr_valid`` and ``egr_ready``
 both high. While ``egr_valid`` is high and ``egr_ready`` low, ``egr_data`` and
 ``egr_valid`` hold. ``egr_valid`` may rise without ``egr_ready``. Bit 224 of
-``egr_data`` marks the final aggregate of a merge.
+``egr_data`` marks the final aggregate of a merge. An aggregate on offer when
+``core_rst_n`` falls may still be transferred at the next rising edge of
+``core_clk``. After it, ``egr_valid`` is low while ``core_rst_n`` is low.
 
 AHB-Lite
 ~~~~~~~~
@@ -111,11 +115,12 @@ STATUS
 === ========= ================================================================
 Bit Name      Meaning
 === ========= ================================================================
-0   BUSY      A start is in flight or pending, or a merge is running.
+0   BUSY      XFER, PENDING or RUNNING.
 1   XFER      The start request is in the crossing; a START now is ignored.
 2   PENDING   A start waits in the core behind a running merge.
 3   RUNNING   A merge is running.
-31  SNAP      A snapshot has arrived since the fabric reset.
+31  SNAP      A snapshot has arrived since the fabric reset. It reads 1 from
+              the 16th fabric cycle after both reset pins are high.
 === ========= ================================================================
 
 Bits 30:4 read zero.
@@ -123,8 +128,11 @@ Bits 30:4 read zero.
 BUSY reads 1 from the cycle after the data phase of a START write until the
 merge that it started is over, with no gap, provided XFER read 0 before the
 write. Bits 3:2, the error counters and the partition status words come from
-the snapshot and may be up to 64 core cycles plus 8 fabric cycles old. All
-snapshot fields are from one moment of the core.
+the snapshot and may be up to 64 core cycles plus 8 fabric cycles old at the
+read's address phase, counted from the ingress edge of a dropped record or the
+egress transfer of an aggregate that the field covers. All snapshot fields are
+from one moment of the core. Until SNAP is 1 after a fabric reset, BUSY shows
+XFER alone.
 
 In the frozen design bits 31:16 of each PARTn_STATUS read zero. After the late
 change they count the duplicates that the partition dropped in the current
@@ -224,6 +232,12 @@ after reset
 Fabric reset while a START is in the         The start is carried out whole
 crossing                                     or dropped, never with part of
                                              the mask.
-Core reset while a START is in flight or     The start is dropped; BUSY falls
-pending                                      once the handshake is cleared.
+Core reset while a START is in flight or     The start is dropped. BUSY reads
+pending                                      0 from the third fabric cycle
+                                             after ``core_rst_n`` falls.
+START in the first seven fabric cycles after Carried out whole or dropped.
+``core_rst_n`` rises                         After a dropped one BUSY reads 0.
+AHB transfer in its data phase when          OKAY. A read returns the value
+``fab_rst_n`` falls                          from before the reset, and a
+                                             write has no effect.
 ============================================ ==================================

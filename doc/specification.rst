@@ -224,8 +224,9 @@ or at once if the merge produced no record.
 A record leaves the combiner at most six cycles after it leaves its partition
 (the cycle of ``out_valid`` at the partition pin to the cycle of ``egr_valid``)
 when the following all hold: the partition's buffer was empty, no other
-partition that has not ended has an empty buffer, the next record taken by the
-final merge has another key or the merge ends, and ``egr_ready`` is high. An
+partition that has not ended has an empty buffer, the final merge takes a
+record of another key in the next cycle or every partition has ended by then,
+and ``egr_ready`` is high. An
 assertion in the top checks this bound.
 
 Eight buffer entries are needed for one record a cycle. A taken entry's credit
@@ -243,7 +244,10 @@ uniformly at random over one common range and sorted, and that the link partner
 sends the records of all senders in ascending key order as credits allow: in
 each cycle it sends the smallest unsent record among the senders that hold a
 credit. The workload run writes the start once 768 records are stored, so that
-no sender's ring is empty by chance when the merge begins.
+no sender's ring is empty by chance when the merge begins. The figures hold for
+draws in which no two consecutive keys of one sender have more than 512 of the
+workload's records between them. Across a wider gap that sender's ring runs
+empty while the others fill, and the merge waits for it.
 
 The workload run of the testbench measures both rates over a steady window. The
 window opens when the 512th record of the merge is accepted at ingress and
@@ -293,6 +297,10 @@ core_clk   900 MHz   1111 ps      every core register, the partitions and the ma
 fab_clk    450 MHz   2222 ps      the register block and the fabric side of crossings
 ========== ========= ============ ==================================================
 
+Either clock may run below its timed frequency, provided the ``fab_clk`` period
+is at least the ``core_clk`` period. Every bound given in cycles holds at any
+such ratio.
+
 The two clocks are asynchronous. Every signal that crosses passes a two-flop
 synchronizer (``agg_sync``), or is data held stable behind such a handshake.
 In the shift and capture modes both clocks run at 10,000 ps.
@@ -321,7 +329,7 @@ and the fabric half of both handshakes. A running merge, and a start already
 pending in the core, go on to completion. A start whose request is still in
 the crossing when the fabric reset asserts is either carried out whole, with
 the mask that was written, or dropped; it is never carried out with part of a
-mask. ``STATUS.SNAP`` reads 0 until the first snapshot after the reset has
+mask. Once SNAP is 1, BUSY reads 1 until a start so carried out is over. ``STATUS.SNAP`` reads 0 until the first snapshot after the reset has
 arrived.
 
 While its logic is in reset a port accepts nothing: ingress records are
@@ -486,9 +494,12 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every partition port is registered inside the partition, and every top
-register that faces a partition stands beside its pins, so each boundary path
-is one register to one register across a short wire. A path is split at the
-pin as follows (SS corner, from the mean clock arrival):
+register that faces a partition stands beside its pins, so most boundary paths
+are one register to one register across a short wire. The exceptions are
+``out_valid`` and ``out_data[63:0]``, which reach the egress buffer's fill
+count, head valid, head key selection and entry clock gate enables through
+logic before any register. Flat timing across both levels covers those paths.
+A path is split at the pin as follows (SS corner, from the mean clock arrival):
 
 ========= ============== =========================================================
 Direction Delay at pin   Derivation
@@ -621,8 +632,9 @@ the 300 ps allowance scales with the period: the top flop's clock to Q (about
 two trees. The partition therefore keeps 300 ps (max) and 20 ps (min) at its
 inputs and 300 ps (max) and 0 ps (min) at its outputs. That leaves
 1000 - 300 - 35 = 665 ps for the logic on the partition's side of the pin,
-against 776 ps at 1111 ps, and every port is registered at the pin on both
-sides. Flat timing across both levels is the final word on these paths.
+against 776 ps at 1111 ps. Every partition port is registered at the pin
+inside the partition, and the top registers them at the pin too, except
+``out_valid`` and ``out_data[63:0]`` (section Partition port budgets). Flat timing across both levels is the final word on these paths.
 
 Targets that do not change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
