@@ -53,7 +53,7 @@ help:
 	@echo "signoff                     layouts, whole sign-off of both levels, then the checks across them"
 	@echo "layouts-1ghz                both levels of the 1 GHz grade from the sources to GDS"
 	@echo "signoff-1ghz                the 1 GHz grade's layouts, sign-off and checks alone"
-	@echo "release-1-1-unchanged       release 1.1's layouts, netlists and flat timing against its release run"
+	@echo "release-1-1-partitions      release 1.1's partition layouts and netlists against its release run"
 	@echo "handoff-1ghz                hand-off views of the 1 GHz grade alone"
 	@echo "drc-cover-1ghz              DRC runs with further seeds over the 1 GHz grade's windows"
 	@echo "metal                       the grade's metal revision: the change on the base partition, its views and the merged top"
@@ -231,7 +231,7 @@ SIGNOFF_STEPS = "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/ag
   "$(MAKE) --no-print-directory agg_combiner-check" \
   "$(MAKE) --no-print-directory reset-xcheck" \
   $(ECO_SIGNOFF_STEPS) \
-  "$(MAKE) --no-print-directory release-1-1-unchanged" \
+  "$(MAKE) --no-print-directory release-1-1-partitions" \
   $(GRADE_SIGNOFF_STEPS)
 
 # the same for the late change, on its own sign-off runs
@@ -246,20 +246,19 @@ ECO_SIGNOFF_STEPS := "flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signo
   "$(MAKE) --no-print-directory eco-macros-unmoved" \
   "$(MAKE) --no-print-directory vt-share VT_DEFS='$(ECO_PARTITION)/final/agg_partition.def $(ECO_TOP)/final/agg_combiner.def'"
 
-# Release 1.1 stays as released: its final DEFs, netlists and flat timing
-# outputs must equal those of its release run. runs/release_1_1.sha256 is
+# Release 1.1's partition and the late change's partition stay as released:
+# their final DEFs and netlists and their synthesized netlists must equal
+# those of its release run. The top has been laid out again since, so its files
+# and the flat timing outputs are not compared. runs/release_1_1.sha256 is
 # written by release-1-1-sums in the build of that run.
-RELEASE_1_1_FILES = $(foreach kind,def v,$(PARTITION)/final/agg_partition.$(kind) $(TOP)/final/agg_combiner.$(kind) \
-  $(ECO_PARTITION)/final/agg_partition.$(kind)) $(ECO_TOP)/final/agg_combiner.def \
-  $(PARTITION)/synth/agg_partition.v $(TOP)/synth/agg_combiner.v $(ECO_PARTITION)/synth/agg_partition.v \
-  $(foreach dir,flat-timing flat-timing-eco,$(foreach file,summary port_slack clock_slack clock_arrival \
-  $(foreach mode,func shift capture,$(mode)_slow_paths $(mode)_fast_paths),build/checks/$(dir)/$(file).txt))
+RELEASE_1_1_FILES = $(foreach kind,def v,$(PARTITION)/final/agg_partition.$(kind) $(ECO_PARTITION)/final/agg_partition.$(kind)) \
+  $(PARTITION)/synth/agg_partition.v $(ECO_PARTITION)/synth/agg_partition.v
 
-.PHONY: release-1-1-sums release-1-1-unchanged
+.PHONY: release-1-1-sums release-1-1-partitions
 release-1-1-sums:
 	sha256sum $(RELEASE_1_1_FILES) > runs/release_1_1.sha256
 
-release-1-1-unchanged:
+release-1-1-partitions:
 	sha256sum --strict -c runs/release_1_1.sha256
 
 # the metal revision of the grade, on its own sign-off runs, with the checks
