@@ -56,6 +56,12 @@ Run                         What it checks                                      
                             re-grant after a core reset
 ``registers``               register map, write then read, ignored transfers, pending   0.1 s
                             start, START during XFER with a changed mask
+``status_launch``           PENDING and RUNNING in back-to-back STATUS reads around     2.4 s
+                            the launch of a start: 120 starts pending behind a merge
+                            held on its final aggregate, released 0 to 12 cycles into
+                            30 reads, and 200 starts on an idle core with ``fab_clk``
+                            at 1.8 core periods, 40 reads each. PENDING never reads
+                            without RUNNING, nor after a start on an idle core
 =========================== ==========================================================  ======
 
 Every run compares each aggregate with the model, checks the egress hold rule,

@@ -54,7 +54,7 @@
    function automatic bit partner_idle();
      if (presenting || probes.size() > 0) begin
        return 1'b0;
-@@ -2231,22 +2254,40 @@
+@@ -2349,22 +2372,40 @@
      wait_idle(60000);
      check_partition_status();
  
@@ -101,7 +101,7 @@
      step = "";
    endtask
  
-@@ -2262,6 +2303,10 @@
+@@ -2380,6 +2421,10 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", period_ns));
