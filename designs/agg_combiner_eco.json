@@ -56,6 +56,7 @@
       "+test=reset_sweep +seed=1 +cases=build/eco/src/tests/cases/",
       "+test=credits +seed=1 +cases=build/eco/src/tests/cases/",
       "+test=registers +seed=1 +cases=build/eco/src/tests/cases/",
+      "+test=status_launch +seed=1 +cases=build/eco/src/tests/cases/",
       "+test=duplicates +seed=1 +cases=build/eco/src/tests/cases/"
     ]
   },
