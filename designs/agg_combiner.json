@@ -56,8 +56,7 @@
       "+test=reset_sweep +seed=1",
       "+test=reset_sweep +seed=2",
       "+test=credits +seed=1",
-      "+test=registers +seed=1",
-      "+test=status_launch +seed=1"
+      "+test=registers_status +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -55,8 +55,7 @@
       "+test=both_reset +seed=1 +cases=build/1ghz/metal/src/tests/cases/",
       "+test=reset_sweep +seed=1 +cases=build/1ghz/metal/src/tests/cases/",
       "+test=credits +seed=1 +cases=build/1ghz/metal/src/tests/cases/",
-      "+test=registers +seed=1 +cases=build/1ghz/metal/src/tests/cases/",
-      "+test=status_launch +seed=1 +cases=build/1ghz/metal/src/tests/cases/",
+      "+test=registers_status +seed=1 +cases=build/1ghz/metal/src/tests/cases/",
       "+test=duplicates +seed=1 +cases=build/1ghz/metal/src/tests/cases/"
     ]
   },

@@ -159,7 +159,7 @@ current RTL or layout. Runs are those of the top-level testbench
      - medium
      - The start waits, with its mask, until the running merge is over.
        STATUS.BUSY stays set from the write to the end of its merge.
-     - ``registers`` (start while a merge runs, start during XFER),
+     - ``registers_status`` (start while a merge runs, start during XFER),
        ``random``
      - covered
 

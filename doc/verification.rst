@@ -54,9 +54,9 @@ Run                         What it checks                                      
                             START write, at two clock phases
 ``credits``                 first beat and grants, drops, coalescing, saturation,       1.7 s
                             re-grant after a core reset
-``registers``               register map, write then read, ignored transfers, pending   0.1 s
-                            start, START during XFER with a changed mask
-``status_launch``           PENDING and RUNNING in back-to-back STATUS reads around     2.4 s
+``registers_status``        register map, write then read, ignored transfers, pending   2.5 s
+                            start, START during XFER with a changed mask. Then
+                            PENDING and RUNNING in back-to-back STATUS reads around
                             the launch of a start: 120 starts pending behind a merge
                             held on its final aggregate, released 0 to 12 cycles into
                             30 reads, and 200 starts on an idle core with ``fab_clk``
