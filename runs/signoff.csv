@@ -2,19 +2,19 @@ name,figure,value
 agg_combiner,bench_cycles,4340
 agg_combiner,bench_ingress_per_kcycle,1000
 agg_combiner,bench_merge_per_kcycle,1000
-agg_combiner,cell_area_um2,6553.61
+agg_combiner,cell_area_um2,6500.93
 agg_combiner,core_area_um2,8224.68
 agg_combiner,die_area_um2,42613.6
 agg_combiner,excepted_endpoints,1908
 agg_combiner,exceptions,23
-agg_combiner,hold_slack_ns,0.007195
+agg_combiner,hold_slack_ns,0.008902
 agg_combiner,max_delays_ns,13.333
 agg_combiner,period_ns,1.111
 agg_combiner,power_mw,277.734
-agg_combiner,setup_slack_ns,0.082943
-agg_combiner,synth_cells,26932
+agg_combiner,setup_slack_ns,0.063946
+agg_combiner,synth_cells,26946
 agg_combiner,timed_endpoints,87407
-agg_combiner,wire_length_um,348018
+agg_combiner,wire_length_um,343058
 agg_combiner_1ghz,bench_cycles,4340
 agg_combiner_1ghz,bench_ingress_per_kcycle,1000
 agg_combiner_1ghz,bench_merge_per_kcycle,1000
