@@ -23,14 +23,14 @@ agg_combiner_1ghz,core_area_um2,8224.68
 agg_combiner_1ghz,die_area_um2,42613.6
 agg_combiner_1ghz,excepted_endpoints,1908
 agg_combiner_1ghz,exceptions,23
-agg_combiner_1ghz,hold_slack_ns,0.005968
+agg_combiner_1ghz,hold_slack_ns,0.006979
 agg_combiner_1ghz,max_delays_ns,13
 agg_combiner_1ghz,period_ns,1
 agg_combiner_1ghz,power_mw,297.695
-agg_combiner_1ghz,setup_slack_ns,0.072568
-agg_combiner_1ghz,synth_cells,25671
+agg_combiner_1ghz,setup_slack_ns,0.052767
+agg_combiner_1ghz,synth_cells,25780
 agg_combiner_1ghz,timed_endpoints,87407
-agg_combiner_1ghz,wire_length_um,372940
+agg_combiner_1ghz,wire_length_um,363234
 agg_combiner_1ghz_metal,bench_cycles,4340
 agg_combiner_1ghz_metal,bench_ingress_per_kcycle,1000
 agg_combiner_1ghz_metal,bench_merge_per_kcycle,1000
@@ -39,14 +39,14 @@ agg_combiner_1ghz_metal,core_area_um2,8224.68
 agg_combiner_1ghz_metal,die_area_um2,42613.6
 agg_combiner_1ghz_metal,excepted_endpoints,1908
 agg_combiner_1ghz_metal,exceptions,23
-agg_combiner_1ghz_metal,hold_slack_ns,0.005955
+agg_combiner_1ghz_metal,hold_slack_ns,0.006979
 agg_combiner_1ghz_metal,max_delays_ns,13
 agg_combiner_1ghz_metal,period_ns,1
 agg_combiner_1ghz_metal,power_mw,297.702
-agg_combiner_1ghz_metal,setup_slack_ns,0.072568
-agg_combiner_1ghz_metal,synth_cells,25671
+agg_combiner_1ghz_metal,setup_slack_ns,0.052767
+agg_combiner_1ghz_metal,synth_cells,25780
 agg_combiner_1ghz_metal,timed_endpoints,87407
-agg_combiner_1ghz_metal,wire_length_um,372940
+agg_combiner_1ghz_metal,wire_length_um,363234
 agg_combiner_eco,bench_cycles,4340
 agg_combiner_eco,bench_ingress_per_kcycle,1000
 agg_combiner_eco,bench_merge_per_kcycle,1000
@@ -55,14 +55,14 @@ agg_combiner_eco,core_area_um2,8224.68
 agg_combiner_eco,die_area_um2,42613.6
 agg_combiner_eco,excepted_endpoints,1908
 agg_combiner_eco,exceptions,23
-agg_combiner_eco,hold_slack_ns,0.007195
+agg_combiner_eco,hold_slack_ns,0.008902
 agg_combiner_eco,max_delays_ns,13.333
 agg_combiner_eco,period_ns,1.111
 agg_combiner_eco,power_mw,277.811
-agg_combiner_eco,setup_slack_ns,0.082943
-agg_combiner_eco,synth_cells,26932
+agg_combiner_eco,setup_slack_ns,0.063946
+agg_combiner_eco,synth_cells,26946
 agg_combiner_eco,timed_endpoints,87407
-agg_combiner_eco,wire_length_um,348018
+agg_combiner_eco,wire_length_um,343058
 agg_partition,bench_cycles,4340
 agg_partition,bench_ingress_per_kcycle,1000
 agg_partition,bench_merge_per_kcycle,1000
