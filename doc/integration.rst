@@ -54,6 +54,13 @@ file is the same as in release 1.0, byte for byte, the netlists, abstracts,
 timing views, SDC files and the pin order among them (the MD5SUMS lists of
 both hand-offs compared).
 
+Release 1.4 changes the top's RTL in the STATUS snapshot alone (interface,
+section STATUS) and lays the top out again in both grades. Every partition
+file is the same as in release 1.3. The top's layout, netlists, SPEF,
+database, GDS and timing views change. Its outline, its 842 pins and the
+placements of the four partitions are the same as in release 1.3 (the DEFs
+of both releases compared in both grades).
+
 The top's I/O budgets are the input and output delays of
 constraints/func.sdc: 500 ps on ingress and ``egr_ready``, 445 ps on egress
 and credit outputs, and 1,000 ps on AHB-Lite. They count from the mean
@@ -111,20 +118,20 @@ reaches only the top's registers.
 ------------------------- ------- ------------------------- -------------------------
 Top, ``core_clk``         Pins    Least    Greatest  Skew   Least    Greatest  Skew
 ========================= ======= ======== ========= ====== ======== ========= ======
-top registers             11,486  276.3    354.0     77.6   149.7    199.1     49.4
-u_part0 clock pin         1       115.2    135.2     19.9   64.4     75.0      10.6
-u_part0 registers         4,083   263.1    345.5     82.4   149.9    201.1     51.1
-u_part0 register files    16      289.2    350.2     61.0   167.2    207.6     40.5
-u_part1 clock pin         1       115.3    135.2     19.9   64.4     75.0      10.6
-u_part1 registers         4,083   262.7    345.1     82.3   149.6    200.7     51.1
-u_part1 register files    16      288.9    349.8     60.9   166.9    207.2     40.4
-u_part2 clock pin         1       109.1    127.7     18.6   58.3     67.6      9.4
-u_part2 registers         4,083   256.9    337.9     81.0   143.7    193.6     49.8
-u_part2 register files    16      283.0    342.6     59.6   161.0    200.1     39.2
-u_part3 clock pin         1       109.1    127.7     18.6   58.3     67.7      9.4
-u_part3 registers         4,083   256.6    337.6     81.0   143.5    193.3     49.8
-u_part3 register files    16      282.7    342.3     59.6   160.8    199.9     39.1
-all                       27,882  256.6    354.0     97.4   143.5    207.6     64.1
+top registers             11,486  269.3    340.5     71.2   145.5    190.9     45.4
+u_part0 clock pin         1       120.2    141.4     21.1   70.5     82.4      11.9
+u_part0 registers         4,083   264.2    346.8     82.6   151.4    202.7     51.3
+u_part0 register files    16      290.3    351.5     61.2   168.6    209.3     40.7
+u_part1 clock pin         1       120.2    141.3     21.1   70.5     82.3      11.9
+u_part1 registers         4,083   264.0    346.6     82.6   151.2    202.6     51.3
+u_part1 register files    16      290.2    351.4     61.2   168.5    209.1     40.6
+u_part2 clock pin         1       116.5    136.8     20.2   66.9     78.0      11.1
+u_part2 registers         4,083   260.6    342.2     81.7   147.7    198.3     50.6
+u_part2 register files    16      286.7    347.0     60.3   165.0    204.9     39.9
+u_part3 clock pin         1       116.4    136.6     20.2   66.7     77.8      11.1
+u_part3 registers         4,083   260.3    342.0     81.6   147.5    198.0     50.5
+u_part3 register files    16      286.5    346.7     60.2   164.8    204.6     39.9
+all                       27,882  260.3    351.5     91.2   145.5    209.3     63.8
 ========================= ======= ======== ========= ====== ======== ========= ======
 
 ========================= ======= ======== ========= ====== ======== ========= ======
@@ -132,7 +139,7 @@ all                       27,882  256.6    354.0     97.4   143.5    207.6     6
 ------------------------- ------- ------------------------- -------------------------
 Top, ``fab_clk``          Pins    Least    Greatest  Skew   Least    Greatest  Skew
 ========================= ======= ======== ========= ====== ======== ========= ======
-top registers (all)       298     120.0    144.2     24.2   62.0     75.5      13.5
+top registers (all)       298     116.9    141.1     24.2   60.7     74.3      13.5
 ========================= ======= ======== ========= ====== ======== ========= ======
 
 The partition's own figures are timed on the partition alone under its own
@@ -150,7 +157,7 @@ all                       4,099   152.7    221.3     68.5   85.3     132.5     4
 ========================= ======= ======== ========= ====== ======== ========= ======
 
 All times are in ps. The figures were read by the ``make flat-timing`` step
-of the release run (``make signoff`` from a clean checkout of commit c41f7e9),
+of the release 1.4 run (``make signoff``, runs/release_1_4.rst),
 from the sign-off outputs of both levels. The run writes one line for each
 group to ``clock_arrival.txt`` in its output folder, and the tables are taken
 from that file. It fails when a group has no pin, when a register or register

@@ -285,7 +285,11 @@ The core sends a snapshot of its status (merge state, error counters and the
 four partition status words) to the register block at least once every 64
 ``core_clk`` cycles, through a second four-phase handshake whose data is held
 stable from request to acknowledge. All status registers are read from one
-snapshot, so they are consistent with each other.
+snapshot, so they are consistent with each other. A start that has been
+accepted stays pending for one cycle after the merge before it ends, or
+after it is accepted on an idle core. The snapshot counts that cycle as
+running and shows PENDING only while a merge runs, so PENDING never reads 1
+with RUNNING 0.
 
 Clocks
 ------
@@ -329,7 +333,8 @@ and the fabric half of both handshakes. A running merge, and a start already
 pending in the core, go on to completion. A start whose request is still in
 the crossing when the fabric reset asserts is either carried out whole, with
 the mask that was written, or dropped; it is never carried out with part of a
-mask. Once SNAP is 1, BUSY reads 1 until a start so carried out is over. ``STATUS.SNAP`` reads 0 until the first snapshot after the reset has
+mask. Once SNAP is 1, BUSY reads 1 until a start so carried out is over.
+``STATUS.SNAP`` reads 0 until the first snapshot after the reset has
 arrived.
 
 While its logic is in reset a port accepts nothing: ingress records are
@@ -789,7 +794,7 @@ The partition has 12 groups (192 spares and 12 tie cells, 1.00% of its
 * two beside each half of the status counters, 2 um above and below the
   mean position of that half's 16 flops after global placement.
 
-The top has 20 groups (320 spares and 20 tie cells, 0.98% of its 32,767
+The top has 20 groups (320 spares and 20 tie cells, 0.99% of its 32,459
 standard cells) on a grid of two columns and ten rows along the spine
 between the partitions.
 
@@ -811,9 +816,9 @@ review, finding M1). Its D, SI and SE are tied low.
 
 Cell counts, the SLVT share and the IR drop of both levels include the
 spares: 19,269 standard cells with 2.0% SLVT and a drop of 0.58% at VDD and
-0.81% at VSS in the partition, 32,767 cells with 3.7% SLVT and 1.42% and
+0.81% at VSS in the partition, 32,459 cells with 1.5% SLVT and 1.42% and
 1.84% at the top, 2.00% and 2.65% summed (runs/agg_partition_1ghz_base_1.rst,
-runs/agg_combiner_1ghz_base_1.rst). The drop figures rest on the register
+runs/release_1_4.rst). The drop figures rest on the register
 files' typical-only view and are estimates.
 
 Status counter margin
