@@ -339,9 +339,9 @@ Clock arrival
 ~~~~~~~~~~~~~
 
 The base's clock arrival, read as the tables above by the ``make
-flat-timing`` step on its sign-off outputs (runs/agg_combiner_1ghz_base_1.rst),
-replaces release 1.2's for release 1.3. The metal revision's is within 0.1 ps
-of it, since its clock nets are the base's. The register counts
+flat-timing`` step on its sign-off outputs in the release 1.4 run
+(runs/release_1_4.rst), replaces release 1.2's. The metal revision's is
+within 0.1 ps of it, since its clock nets are the base's. The register counts
 include the spare flops (12 in each partition, 20 at the top).
 
 ========================= ======= ======== ========= ====== ======== ========= ======
@@ -349,20 +349,20 @@ include the spare flops (12 in each partition, 20 at the top).
 ------------------------- ------- ------------------------- -------------------------
 Top, ``core_clk``         Pins    Least    Greatest  Skew   Least    Greatest  Skew
 ========================= ======= ======== ========= ====== ======== ========= ======
-top registers              11,506    283.4     365.7   82.3    150.9     202.0   51.1
-u_part0 clock pin               1    132.6     155.4   22.8     75.0      87.2   12.1
-u_part0 registers           4,112    271.2     358.7   87.5    155.6     210.5   54.9
-u_part0 register files         16    261.3     317.1   55.8    153.1     191.2   38.1
-u_part1 clock pin               1    133.1     156.0   22.9     75.5      87.7   12.2
-u_part1 registers           4,112    270.4     357.8   87.4    154.9     209.9   55.0
-u_part1 register files         16    260.5     316.2   55.7    152.6     190.6   37.9
-u_part2 clock pin               1    129.5     151.5   22.0     72.0      83.4   11.4
-u_part2 registers           4,112    267.2     353.8   86.6    151.8     206.1   54.2
-u_part2 register files         16    257.4     312.2   54.9    149.5     186.7   37.2
-u_part3 clock pin               1    129.5     151.5   22.0     72.0      83.4   11.4
-u_part3 registers           4,112    266.8     353.3   86.5    151.4     205.7   54.2
-u_part3 register files         16    256.9     311.7   54.8    149.2     186.3   37.2
-all                        28,018    256.9     365.7  108.7    149.2     210.5   61.4
+top registers              11,506    288.3     371.7   83.4    154.7     205.0   50.3
+u_part0 clock pin               1    129.7     152.0   22.2     73.0      84.8   11.8
+u_part0 registers           4,112    267.4     354.2   86.9    152.8     207.4   54.6
+u_part0 register files         16    257.5     312.6   55.1    150.5     188.1   37.6
+u_part1 clock pin               1    130.5     152.9   22.4     73.8      85.7   11.9
+u_part1 registers           4,112    267.7     354.7   87.0    153.1     207.8   54.7
+u_part1 register files         16    257.8     313.0   55.2    150.9     188.5   37.6
+u_part2 clock pin               1    129.1     151.2   22.0     72.4      84.0   11.6
+u_part2 registers           4,112    266.8     353.5   86.7    152.3     206.6   54.4
+u_part2 register files         16    257.0     311.9   54.9    149.9     187.3   37.4
+u_part3 clock pin               1    129.9     152.2   22.3     73.3      85.0   11.8
+u_part3 registers           4,112    267.2     354.0   86.8    152.6     207.2   54.6
+u_part3 register files         16    257.3     312.3   55.0    150.4     187.9   37.5
+all                        28,018    257.0     371.7  114.8    149.9     207.8   57.9
 ========================= ======= ======== ========= ====== ======== ========= ======
 
 ========================= ======= ======== ========= ====== ======== ========= ======
@@ -370,7 +370,7 @@ all                        28,018    256.9     365.7  108.7    149.2     210.5  
 ------------------------- ------- ------------------------- -------------------------
 Base                      Pins    Least    Greatest  Skew   Least    Greatest  Skew
 ========================= ======= ======== ========= ====== ======== ========= ======
-top, ``fab_clk``              298    119.8     144.5   24.7     62.6      76.4   13.8
+top, ``fab_clk``              298    101.7     123.0   21.3     52.2      63.5   11.3
 partition registers         4,112    160.4     228.0   67.6     86.6     130.0   43.3
 partition register files       16    149.3     186.3   36.9     83.8     110.7   26.8
 partition, all              4,128    149.3     228.0   78.7     83.8     130.0   46.1
