@@ -916,5 +916,5 @@ follow.
 The metal revision's top is the base top with its GDS merged again around
 the changed partition in all four placements. Its own layout is
 unchanged. Flat timing across both levels is the final word on the
-counters' paths, and it passes in every mode and corner (setup +51.8 ps,
-hold +23.4 ps at SS and +4.9 ps at FF, runs/metal_revision_1.rst).
+counters' paths, and it passes in every mode and corner (setup +51.0 ps,
+hold +23.4 ps at SS and +4.9 ps at FF, runs/release_1_4.rst).

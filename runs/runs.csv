@@ -68,3 +68,11 @@ release_1_3,agg_partition_1ghz,sign-off,53.4,0.0,4.9,0 (detailed route),0 (drc),
 release_1_3,agg_combiner_1ghz,sign-off,72.6,0.0,6.0,0 (detailed route),0 (drc),6561.4,runs/release_1_3.rst
 release_1_3,agg_partition_1ghz_metal,sign-off,53.4,0.0,4.9,0 (detailed route),0 (drc),2950.6,runs/release_1_3.rst
 release_1_3,agg_combiner_1ghz_metal,sign-off (frozen and its goals open: tool),72.6,0.0,6.0,0 (detailed route),0 (drc),6561.4,runs/release_1_3.rst
+release_1_4,agg_partition,sign-off,33.3,0.0,3.3,0 (detailed route),0 (drc),2919,runs/release_1_4.rst
+release_1_4,agg_combiner,sign-off,63.9,0.0,8.9,0 (detailed route),0 (drc),6501,runs/release_1_4.rst
+release_1_4,agg_partition_eco,sign-off,38.5,0.0,2.7,0 (detailed route),0 (drc),2932,runs/release_1_4.rst
+release_1_4,agg_combiner_eco,sign-off,63.9,0.0,8.9,0 (detailed route),0 (drc),6501,runs/release_1_4.rst
+release_1_4,agg_partition_1ghz,sign-off,53.4,0.0,4.9,0 (detailed route),0 (drc),2950.6,runs/release_1_4.rst
+release_1_4,agg_combiner_1ghz,sign-off,52.8,0.0,7.0,0 (detailed route),0 (drc),6532.5,runs/release_1_4.rst
+release_1_4,agg_partition_1ghz_metal,sign-off,53.4,0.0,4.9,0 (detailed route),0 (drc),2950.6,runs/release_1_4.rst
+release_1_4,agg_combiner_1ghz_metal,sign-off (frozen and its goals open: tool),52.8,0.0,7.0,0 (detailed route),0 (drc),6532.5,runs/release_1_4.rst

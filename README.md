@@ -5,16 +5,38 @@ SmartNIC. It merges key-sorted runs from 64 senders into one aggregate per
 distinct key, in ascending key order, at one record a cycle. It is built in
 ASAP7 as a top level, `agg_combiner`, around four placements of one hardened
 partition, `agg_partition`, each holding eight two-port SRAM macros (32 in
-all), in two speed grades on one outline: 900 MHz (release 1.1, frozen and
-with the late change) and 1 GHz (release 1.3: a new base of the grade, with
-the late change's function, the port registers at the pin edge and spare
-cells, and on it a revision in metal and vias alone whose status counters
-saturate).
+all), in two speed grades on one outline: 900 MHz (frozen and with the late
+change) and 1 GHz (a base of the grade, with the late change's function, the
+port registers at the pin edge and spare cells, and on it a revision in metal
+and vias alone whose status counters saturate). Release 1.4 mends the STATUS
+snapshot in the top of every design and lays the top out again in both
+grades.
 
 ![The routed die: four partitions with their rows of eight register files, the spine between them, the 10 um channels and the pin fields](runs/agg_combiner_overview.png)
 
 The picture is drawn by `make agg_combiner-overview` from the routed DEFs
 (`flow/agg_combiner/overview.py`), with the power grid left out.
+
+**Release 1.4, commit d83aed7: the STATUS snapshot mended and the top laid
+out again in both grades, signed off at every level but the metal
+revision's top, whose one open check the sign-off command cannot run.** A
+STATUS read could show PENDING without RUNNING when the snapshot was
+captured in the cycle in which a pending start launches. The snapshot now
+takes PENDING as a start pending behind a running merge and counts that
+cycle as running (interface, section STATUS), and the top bench's
+`registers_status` run fails on the RTL before the mend. The top is one
+layout for the frozen design and the late change, and one for the 1 GHz
+base and its metal revision. Both were laid out again from the mended RTL by
+the committed flow; the partitions did not change (release 1.1's two
+partitions are byte-identical, `make release-1-1-partitions`). One `make
+signoff` run with an empty build folder gives `SIGNOFF PASS` for seven of the eight configurations
+and `SIGNOFF OPEN` for the metal revision's top, whose `frozen` check still
+stops on its start (the two 'tool:' rows of release 1.3, tried again), and
+passes all 40 steps: flat timing, the scan flush, the drop sum and every own
+check pass in all four designs. Every timing figure stays positive (900 MHz
+top setup +63.9 ps, hold +29.3 / +8.9 ps; 1 GHz top +52.8 ps, +24.6 /
++7.0 ps; flat +32.6 ps and +51.0 ps). The release bars were not run on the
+new tops (runs/release_1_4.rst).
 
 **Release 1.3, commit 2c025a6: the 1 GHz base is signed off at both
 levels, and its metal revision at the partition; the metal revision's top
@@ -45,8 +67,9 @@ working build; the base partition and the metal partition pass the release
 bars (`--release`), and the base top was not run under them for time
 (runs/release_1_3.rst).
 
-Release 1.2's layout (commit 50b0f41) is built from that commit and not
-from later ones, which build the new base in its place. A known weakness of
+Release 1.2's layout (commit 50b0f41) and release 1.3's tops (commit
+2c025a6) are built from those commits and not from later ones, which build
+the new base and the mended top in their place. A known weakness of
 releases 1.1 and 1.2 is their port buffers away from the pin edge: 87 of
 release 1.1's 279 output port buffers and 79 of release 1.2's 295 stand
 more than 40 um from it (the floorplan check's port distance section), and
@@ -69,7 +92,7 @@ repair aims 20% under the slew limit, which closed the slew at its output
 pins in the top (runs/agg_partition_1ghz_signoff_1.rst,
 runs/agg_combiner_1ghz_signoff_1.rst). Release 1.1's final DEFs, netlists
 and flat timing outputs in the same run are byte-identical to its own
-release run (`make release-1-1-unchanged`). The DRC runs over the grade's
+release run (the checksums of that run). The DRC runs over the grade's
 remaining windows are in runs/drc_cover_1ghz.rst. The hold margins at FF are
 small (+2.6 ps in the grade's partition and flat), and figures through the
 register files rest on their typical-only view and are estimates.
@@ -91,10 +114,12 @@ changed all pass (runs/drc_cover_3.rst). The hold margins
 at FF are small (+2.7 ps in the late change's partition, +2.6 ps flat), and
 the figures through the register files rest on their typical-only view and
 are estimates. The RTL is frozen at commit 38c3ead, with the partition pin
-order (`flow/pin_order.tcl`) and the top's 104-bit scan ports. The late
+order (`flow/pin_order.tcl`) and the top's 104-bit scan ports; release 1.4
+changes the top's STATUS snapshot alone. The late
 change (duplicate drop) is an ECO on the frozen routed partition
-(runs/agg_partition_eco_1.rst). Release 1.1 stays buildable from b816cdd,
-and from later commits, which rebuild it unchanged.
+(runs/agg_partition_eco_1.rst). Release 1.1 stays buildable from b816cdd.
+Later commits rebuild its two partitions unchanged and, from release 1.4 on,
+lay its top out again with the STATUS mend.
 
 The first table gives every target of the requirements at 900 MHz. "Release" is release 1.1's run;
 flat timing is its `make flat-timing` step (scripts/flat_timing), and hold
@@ -103,17 +128,17 @@ is given at SS and FF.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Ingress and merge throughput, keys spread evenly | 1000 per kcycle each | 1000 and 1000 | release, top `goals` | b816cdd |
-| Core clock setup at SS (1111 ps, 5% OCV, 35 ps uncertainty) | >= 0 | partition +33.3 ps, top +82.9 ps, flat +32.6 ps | release | b816cdd |
-| Core clock hold (8 ps uncertainty), SS / FF | >= 0 | partition +6.7 / +3.3 ps, top +30.1 / +7.2 ps, flat +20.3 / +3.3 ps | release | b816cdd |
-| Fabric clock (2222 ps, asynchronous to the core clock): setup SS, hold SS / FF | >= 0 | flat +302.5 ps, +33.6 / +9.1 ps; every crossing passes the `crossings` check | release, flat `clock_slack.txt` | b816cdd |
-| Ingress budget (500 ps in): worst setup SS, hold SS / FF | >= 0 | +252.5 ps, +46.9 / +21.5 ps (`ing_*`) | release, flat `port_slack.txt` | b816cdd |
-| Credit budget (445 ps out) | >= 0 | +232.6 ps, +225.9 / +103.1 ps (`crd_*`) | same | b816cdd |
-| Egress budget (445 ps out, 500 ps on `egr_ready`) | >= 0 | +87.1 ps, +91.0 / +45.9 ps (`egr_*`) | same | b816cdd |
-| AHB-Lite budget (1000 ps in and out) | >= 0 | +500.8 ps, +33.6 / +9.1 ps (`ahb_*`) | same | b816cdd |
-| Shift and capture modes (10 ns) | >= 0 | flat setup +5,010 ps, hold +20.3 / +3.3 ps | release | b816cdd |
+| Core clock setup at SS (1111 ps, 5% OCV, 35 ps uncertainty) | >= 0 | partition +33.3 ps, top +63.9 ps, flat +32.6 ps | release 1.4 | d83aed7 |
+| Core clock hold (8 ps uncertainty), SS / FF | >= 0 | partition +6.7 / +3.3 ps, top +29.3 / +8.9 ps, flat +20.3 / +3.3 ps | release 1.4 | d83aed7 |
+| Fabric clock (2222 ps, asynchronous to the core clock): setup SS, hold SS / FF | >= 0 | flat +335.0 ps, +33.3 / +9.2 ps; every crossing passes the `crossings` check | release 1.4, flat `clock_slack.txt` | d83aed7 |
+| Ingress budget (500 ps in): worst setup SS, hold SS / FF | >= 0 | +248.1 ps, +54.6 / +20.7 ps (`ing_*`) | release 1.4, flat `port_slack.txt` | d83aed7 |
+| Credit budget (445 ps out) | >= 0 | +256.4 ps, +219.0 / +103.0 ps (`crd_*`) | same | d83aed7 |
+| Egress budget (445 ps out, 500 ps on `egr_ready`) | >= 0 | +60.8 ps, +83.9 / +36.5 ps (`egr_*`) | same | d83aed7 |
+| AHB-Lite budget (1000 ps in and out) | >= 0 | +388.6 ps, +33.3 / +9.2 ps (`ahb_*`) | same | d83aed7 |
+| Shift and capture modes (10 ns) | >= 0 | flat setup +4,979 ps, hold +20.3 / +3.3 ps | release 1.4 | d83aed7 |
 | Partition latency: payload out within five cycles of the pop | <= 5 cycles | 4 cycles, held by the assertion `pop_to_output` in every testbench run | release, `bench` and `gatesim` | b816cdd |
 | Top latency: record out within six cycles of leaving its partition | <= 6 cycles | held by the assertion `egress_latency` in every testbench run | same | b816cdd |
-| Cells as placed | about 117,000 | partition 18,782 each, top 33,318, all levels 108,446 (logic cells 15,875 / 26,888 / 90,388); `LEAVES` = 16, the largest allowed | release, `placement` and `levels` | b816cdd |
+| Cells as placed | about 117,000 | partition 18,782 each, top 32,615, all levels 107,743 (logic cells 15,875 / 26,902 / 90,402); `LEAVES` = 16, the largest allowed | release 1.4, `size` and `make vt-share` | d83aed7 |
 | SRAM macros | 32 | 32 (8 `fakeregfile_128x64` per partition) | release, `macros` | b816cdd |
 | Scan: full scan with clock gating, chains | <= 320 flops | 104 chains (40 top, 64 partition), longest 296, all flushed; 36 clock gates per partition and 39 at the top, each with its test enable on `scan_en` | release, `make agg_combiner-scan-shift` | b816cdd |
 | Partition utilization at start, aspect | 53%, 1.4:1 | 52.7%, 1.40:1 (core 100.6 x 72.1 um) | runs/agg_partition_place_4.rst | fd14122 |
@@ -121,17 +146,17 @@ is given at SS and FF.
 | Top routing layers | signals to M7, power M8 and M9 | signals on M2 to M7, grid on M8 and M9 | release, `routing` and `make agg_combiner-check` | b816cdd |
 | Channel between partitions | <= 10 um | 9.99 um (spine 51.9 um, die 261.7 x 162.8 um) | release, `make agg_combiner-check` | b816cdd |
 | Outline at RTL freeze | partition <= 7,631 um2, top <= 42,614 um2 | 7,630.08 um2, 42,613.6 um2 | release, `goals` | b816cdd |
-| SLVT share | <= 32% of cells | partition 5.3%, top 1.2% | release, `make vt-share` | b816cdd |
+| SLVT share | <= 32% of cells | partition 5.3%, top 0.9% | release 1.4, `make vt-share` | d83aed7 |
 | Static IR drop, partition share | 1.0% | 0.88% | release, `ir` | b816cdd |
-| Static IR drop, top share | 2.0% | VDD 1.33%, VSS 1.71% | release, `ir` | b816cdd |
-| Static IR drop, both levels | 3% | VDD 1.90%, VSS 2.60% | release, `make ir-sum` | b816cdd |
+| Static IR drop, top share | 2.0% | VDD 1.32%, VSS 1.71% | release 1.4, `ir` | d83aed7 |
+| Static IR drop, both levels | 3% | VDD 1.90%, VSS 2.60% | release 1.4, `make ir-sum` | d83aed7 |
 | DRC over the whole die | every window | release 1.0's layouts: partition 88 of 88, late change 88 of 88, top 369 of 459 with all 116 that hold its own signal wires (runs/drc_cover_2.rst); again after the landing stage: see the next row | `make drc-cover` | c41f7e9 |
 | DRC again where the landing stage changed the layout | every register file window of the partition; every window where a 1.0 run found M4.W.3 at the tops | frozen top: all 36 seeds, 17,678 of 17,678 earlier markers rechecked, none found; late change's top 1,276 of 1,276; partitions 44 of 44 register file windows each; every run passes | runs/drc_cover_3.rst, `make drc-cover` | b816cdd |
-| Sign-off, partition / top | SIGNOFF PASS | PASS (29 checks) / PASS (30 checks); the top's DRC finds no M4.W.3 marker, against 1,276 in release 1.0 | release | b816cdd |
-| Release bar, every level | pass | SIGNOFF PASS under `--release`: partition 29 checks, top 30, late change's partition 30, late change's top 30 | runs/release_1_1.rst | b816cdd |
+| Sign-off, partition / top | SIGNOFF PASS | PASS (29 checks) / PASS (30 checks); the top's DRC finds no M4.W.3 marker in its 92 windows, against 1,276 in release 1.0 | release 1.4 | d83aed7 |
+| Release bar, every level | pass | SIGNOFF PASS under `--release` on release 1.1's layouts: partition 29 checks, top 30, late change's partition 30, late change's top 30; the top laid out again in release 1.4 was not run under the bars | runs/release_1_1.rst | b816cdd |
 | Late change: cells changed or moved | < 5% | 1.76% (122 added, 20 removed, 10 resized, 181 moved of 18,884) | release, `frozen` and `goals` | b816cdd |
 | Late change: outline, pins, macros unmoved | unmoved | outline, pins and pin order by the `frozen` check; the 8 register files by `make eco-macros-unmoved` | release | b816cdd |
-| Late change: sign-off at the same limits in all four placed contexts | SIGNOFF PASS | partition PASS (30 checks), hold +3.8 / +2.7 ps, setup +38.5 ps; top with all four placements PASS (30 checks); flat setup +36.4 ps, hold +17.2 / +2.6 ps | release | b816cdd |
+| Late change: sign-off at the same limits in all four placed contexts | SIGNOFF PASS | partition PASS (30 checks), hold +3.8 / +2.7 ps, setup +38.5 ps; top with all four placements PASS (30 checks); flat setup +36.4 ps, hold +17.1 / +2.6 ps | release 1.4 | d83aed7 |
 
 The drop figures take the bump array of the specification (40 um for each
 rail, 16 um pads) and count each register file at the 8 mW that the sign-off
@@ -142,39 +167,40 @@ estimates; the SRAM arcs are derated 10%.
 
 The second table gives the 1 GHz grade's targets (the specification's
 sections Speed grade 1 GHz and Release 1.3) for release 1.2 (its `make
-signoff` run of 50b0f41, runs/release_1_2.rst), release 1.3's base and
-release 1.3's metal revision (the sign-off runs and checks of the working
-build at 2c025a6, runs/agg_partition_1ghz_base_1.rst,
-runs/agg_combiner_1ghz_base_1.rst, runs/metal_revision_1.rst). Targets that
+signoff` run of 50b0f41, runs/release_1_2.rst) and for the base and its
+metal revision as release 1.4 builds them (its `make signoff` run,
+runs/release_1_4.rst). Their partitions are release 1.3's
+(runs/agg_partition_1ghz_base_1.rst, runs/metal_revision_1.rst), and their
+tops are laid out again with the STATUS mend. Targets that
 the grade shares with release 1.1 keep their limits. Flat timing is `make
 flat-timing` on both levels' sign-off outputs; hold is at SS and FF.
 
-| Target, 1 GHz grade | Limit | Release 1.2 | Release 1.3 base | Release 1.3 metal revision |
+| Target, 1 GHz grade | Limit | Release 1.2 | Base, release 1.4 | Metal revision, release 1.4 |
 |---|---|---|---|---|
 | Ingress and merge throughput, keys spread evenly | 1000 per kcycle each | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
-| Core clock setup at SS (1000 ps, 5% OCV, 35 ps uncertainty) | >= 0 | partition +35.7 ps, top +61.9 ps, flat +35.0 ps | +53.4, +72.6, flat +51.8 ps | +53.4, +72.6, flat +51.8 ps |
-| Core clock hold (8 ps uncertainty), SS / FF | >= 0 | partition +11.6 / +2.6 ps, top +26.5 / +8.1 ps, flat +26.3 / +2.6 ps | +13.1 / +4.9, +26.0 / +6.0, flat +23.4 / +4.9 ps | +12.4 / +4.9, +26.0 / +6.0, flat +23.4 / +4.9 ps |
-| Fabric clock (2000 ps, asynchronous): setup SS, hold SS / FF | >= 0 | flat +128.6 ps, +30.1 / +8.8 ps | flat +129.1 ps, +26.0 / +5.9 ps | flat +128.0 ps, +26.0 / +5.9 ps |
-| Ingress budget (500 ps in): setup SS, hold SS / FF | >= 0 | +180.3 ps, +45.4 / +23.5 ps | +126.8 ps, +56.1 / +21.7 ps | +125.7 ps, +55.0 / +20.7 ps |
-| Credit budget (445 ps out) | >= 0 | +114.9 ps, +207.4 / +114.1 ps | +126.0 ps, +200.3 / +99.6 ps | +124.9 ps, +199.2 / +98.6 ps |
-| Egress budget (445 ps out, 500 ps on `egr_ready`) | >= 0 | +67.4 ps, +38.4 / +25.0 ps | +78.5 ps, +50.6 / +34.9 ps | +77.4 ps, +49.5 / +34.0 ps |
-| AHB-Lite budget (1000 ps in and out) | >= 0 | +250.9 ps, +34.9 / +10.9 ps | +329.3 ps, +26.0 / +5.9 ps | +329.3 ps, +26.0 / +5.9 ps |
+| Core clock setup at SS (1000 ps, 5% OCV, 35 ps uncertainty) | >= 0 | partition +35.7 ps, top +61.9 ps, flat +35.0 ps | +53.4, +52.8, flat +51.0 ps | +53.4, +52.8, flat +51.0 ps |
+| Core clock hold (8 ps uncertainty), SS / FF | >= 0 | partition +11.6 / +2.6 ps, top +26.5 / +8.1 ps, flat +26.3 / +2.6 ps | +13.1 / +4.9, +24.6 / +7.0, flat +23.4 / +4.9 ps | +12.4 / +4.9, +24.6 / +7.0, flat +23.4 / +4.9 ps |
+| Fabric clock (2000 ps, asynchronous): setup SS, hold SS / FF | >= 0 | flat +128.6 ps, +30.1 / +8.8 ps | flat +201.4 ps, +24.6 / +7.0 ps | flat +201.7 ps, +24.6 / +7.0 ps |
+| Ingress budget (500 ps in): setup SS, hold SS / FF | >= 0 | +180.3 ps, +45.4 / +23.5 ps | +185.2 ps, +41.3 / +18.4 ps | +185.6 ps, +41.7 / +18.1 ps |
+| Credit budget (445 ps out) | >= 0 | +114.9 ps, +207.4 / +114.1 ps | +128.5 ps, +201.0 / +97.6 ps | +128.9 ps, +201.4 / +97.3 ps |
+| Egress budget (445 ps out, 500 ps on `egr_ready`) | >= 0 | +67.4 ps, +38.4 / +25.0 ps | +61.4 ps, +54.7 / +35.0 ps | +61.7 ps, +55.1 / +34.7 ps |
+| AHB-Lite budget (1000 ps in and out) | >= 0 | +250.9 ps, +34.9 / +10.9 ps | +323.0 ps, +24.6 / +7.0 ps | +323.0 ps, +24.6 / +7.0 ps |
 | Latency: five cycles in the partition, six more at the top | <= 5, <= 6 cycles | held by the assertions `pop_to_output` and `egress_latency` in every testbench run | the same | the same |
 | Status counters | wrap (1.2, base); saturate at 0xFFFF (metal revision) | wrap | wrap | saturate; the patched bench reads 0xFFFFFFFF and fails on the base function |
 | Port registers and buffers within 12 um of the pin edge | every one | 351 registers and 322 buffers outside; 79 of 295 output buffers over 40 um | all (deepest 11.99 um) | all (the base's cells) |
-| Worst slew at the top's partition pins, SS | <= 0.32 ns | 0.304 ns (output pins, router's extraction) with a 20% partition margin | 0.274 ns (sign-off, `u_part3/test_mode`); outputs 0.213 ns, no margin | the same |
-| Spare cells | about 1% | none | partition 192 (1.00%), top 320 (0.98%), worst reach 24.5 / 21.6 um | 16 of the partition's used |
+| Worst slew at the top's partition pins, SS | <= 0.32 ns | 0.304 ns (output pins, router's extraction) with a 20% partition margin | 0.264 ns (sign-off, `u_part3/test_mode`); outputs 0.197 ns, no margin | the same |
+| Spare cells | about 1% | none | partition 192 (1.00%), top 320 (0.99%), worst reach 24.5 / 21.6 um | 16 of the partition's used |
 | Status counters' setup slack at SS, the change's budget | about 250 ps in the base | +82.4 / +97.0 ps | +305.4 / +312.4 ps (router's extraction) | +242.0 / +243.6 ps |
-| Cells as placed | about 117,000 | partition 18,629 each, top 32,554, all levels 107,070 | partition 19,269, top 32,767, all levels 109,843 (logic cells 89,799) | the same cells |
+| Cells as placed | about 117,000 | partition 18,629 each, top 32,554, all levels 107,070 | partition 19,269, top 32,459, all levels 109,535 (logic cells 89,908) | the same cells |
 | Metal-only bound | no cell added, removed, resized or moved; only metal and via layers differ | | | 0, 0, 0, 0 (partition `frozen`); M2 to M5 and V1 to V4 alone at both levels (`make metal-only-check`) |
 | Scan chains | <= 320 flops | 104 chains, longest 296, all flushed | the same, spare flops off the chains | the same |
 | Outline, pins, pin order, register files | release 1.1's | held (`frozen`, `scripts/macros_unmoved`) | held, abstract byte for byte release 1.2's | held |
-| SLVT share | <= 32% of cells | partition 1.3%, top 2.3% | 2.0%, 3.7% | 2.0%, 3.7% |
+| SLVT share | <= 32% of cells | partition 1.3%, top 2.3% | 2.0%, 1.5% | 2.0%, 1.5% |
 | Static IR drop: partition / top / both levels | 1.0% / 2.0% / 3% | VDD 0.58 / 1.42 / 2.00%, VSS 0.53 / 1.83 / 2.36% | VDD 0.58 / 1.42 / 2.00%, VSS 0.81 / 1.84 / 2.65% | the same |
-| Power, whole block (workload, TT) | | 297.6 mW | 297.7 mW | 297.7 mW |
-| Sign-off, partition / top | SIGNOFF PASS | PASS / PASS, and under `--release` | PASS (29 checks) / PASS (29 checks) | PASS (29 checks) / OPEN: `frozen` and its goals stand as 'tool:' rows |
+| Power, whole block (workload, TT) | | 297.6 mW | 297.5 mW | 297.5 mW |
+| Sign-off, partition / top | SIGNOFF PASS | PASS / PASS, and under `--release` | PASS (30 checks) / PASS (30 checks) | PASS (30 checks) / OPEN (29 passed): `frozen` and its goals stand as 'tool:' rows |
 | DRC over every window | every partition window; every top window with the top's own signal wires | 88 of 88, 115 of 115 (runs/drc_cover_1ghz.rst) | 88 of 88 (15 runs), 115 of 115 (12 runs); every run passes (runs/drc_cover_1ghz_base.rst, `make drc-cover-1ghz`) | the metal levels' own sign-off draws |
-| Release 1.1 unchanged | byte-identical | all four 900 MHz configurations | runs/release_1_3.rst | |
+| Release 1.1's partitions unchanged | byte-identical | yes | yes, the frozen and the late change's partition (`make release-1-1-partitions`); the top is laid out again | the same |
 
 The drop and power figures rest on the register files' typical-only view
 and are estimates, as are the paths through them.
@@ -192,7 +218,7 @@ and are estimates, as are the paths through them.
   and skew, resets, link partner and software rules for chip integration.
 - `runs/`: the table of runs (`runs/runs.csv`), the recorded sign-off figures
   (`runs/signoff.csv`) and a record of each run that decided something, the
-  releases among them (`runs/release_1_3.rst`, `runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`).
+  releases among them (`runs/release_1_4.rst`, `runs/release_1_3.rst`, `runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`).
 
 ## Building and checking
 
@@ -211,7 +237,7 @@ open today, for the metal revision's top (signoff/pending, runs/metal_revision_1
 | `make layouts` | Both levels from the sources to GDS, the partition first, then the late change (`make eco`), then the 1 GHz grade (`make layouts-1ghz`). |
 | `make eco` | The late change: the RTL patch in `eco/` applied to a copy of the sources, the changed partition synthesized and taken on by the frozen routed partition, its views, and the frozen top merged around it. |
 | `make handoff` | GDS, DEF, database, abstract, timing views by corner, netlist, parasitics and constraints of both levels, of the late change, of the 1 GHz grade (in its own folder, `build/handoff/1ghz`) and of its metal revision (`build/handoff/1ghz_metal`), in `build/handoff`. |
-| `make signoff` | `make layouts`, the whole sign-off run of both levels, then flat timing across both levels, the scan flush of all 104 chains, the landing stage's GDS check (`make agg_partition-landings-check`), the sum of both levels' IR drop, the SLVT share, the floorplan checks and the four-state reset check; then the same for the late change; then the comparison of release 1.1's outputs with its release run (`make release-1-1-unchanged`); then the same checks for the 1 GHz grade, with the grade's register files held where release 1.1 has them, the port distances against the pin strip and the spare cell checks; then the metal revision's sign-off runs, flat timing, scan flush, drop sum, SLVT share, spare check and metal-only GDS check. It closes with a count of passed and failed steps. |
+| `make signoff` | `make layouts`, the whole sign-off run of both levels, then flat timing across both levels, the scan flush of all 104 chains, the landing stage's GDS check (`make agg_partition-landings-check`), the sum of both levels' IR drop, the SLVT share, the floorplan checks and the four-state reset check; then the same for the late change; then the comparison of release 1.1's two partitions with its release run (`make release-1-1-partitions`); then the same checks for the 1 GHz grade, with the grade's register files held where release 1.1 has them, the port distances against the pin strip and the spare cell checks; then the metal revision's sign-off runs, flat timing, scan flush, drop sum, SLVT share, spare check and metal-only GDS check. It closes with a count of passed and failed steps. |
 | `make signoff-1ghz` | The 1 GHz grade alone: its layouts (`make layouts-1ghz`, the metal revision included), the whole sign-off run of both its levels and of its metal revision, and the checks across them. |
 | `make metal` | The metal revision: the change on the base's routed partition, its views, and the base top merged around it. |
 | `make drc-cover` | The sign-off command's DRC alone with further seeds on both partitions and both tops, over every window that the landing stage changed (runs/drc_cover_3.rst), and on the 1 GHz grade over every window of its partition and every window with its top's own wires (`make drc-cover-1ghz`, runs/drc_cover_1ghz.rst for release 1.2's layouts and runs/drc_cover_1ghz_base.rst for release 1.3's base); outside CI and `make signoff`. |
