@@ -144,8 +144,11 @@ Open
   measures stay as 'tool:' rows in signoff/pending (tried again in this
   run), with ``make metal-only-check`` in their place, so that
   configuration gives ``SIGNOFF OPEN``.
-- The release bars (``--release``) were not run on the new tops, for time.
-  Each top's run above passed every check but the metal revision's two.
+- The release bars: ``signoff run --release signoff/agg_combiner.toml`` on
+  the new 900 MHz top, after this run, gave ``SIGNOFF PASS agg_combiner: 30
+  passed`` with ``"release": true``. The other new tops were not run under
+  the bars, for time; each passed every check above but the metal
+  revision's two.
 - ``make drc-cover`` and ``make drc-cover-1ghz`` were not run again over the
   new tops. Each top's sign-off drew its own 92 windows, all clean of judged
   rules, and the 900 MHz top shows no M4.W.3 marker.

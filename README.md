@@ -35,8 +35,8 @@ stops on its start (the two 'tool:' rows of release 1.3, tried again), and
 passes all 40 steps: flat timing, the scan flush, the drop sum and every own
 check pass in all four designs. Every timing figure stays positive (900 MHz
 top setup +63.9 ps, hold +29.3 / +8.9 ps; 1 GHz top +52.8 ps, +24.6 /
-+7.0 ps; flat +32.6 ps and +51.0 ps). The release bars were not run on the
-new tops (runs/release_1_4.rst).
++7.0 ps; flat +32.6 ps and +51.0 ps). The 900 MHz top also passes the release
+bars; the 1 GHz tops were not run under them (runs/release_1_4.rst).
 
 **Release 1.3, commit 2c025a6: the 1 GHz base is signed off at both
 levels, and its metal revision at the partition; the metal revision's top
@@ -153,7 +153,7 @@ is given at SS and FF.
 | DRC over the whole die | every window | release 1.0's layouts: partition 88 of 88, late change 88 of 88, top 369 of 459 with all 116 that hold its own signal wires (runs/drc_cover_2.rst); again after the landing stage: see the next row | `make drc-cover` | c41f7e9 |
 | DRC again where the landing stage changed the layout | every register file window of the partition; every window where a 1.0 run found M4.W.3 at the tops | frozen top: all 36 seeds, 17,678 of 17,678 earlier markers rechecked, none found; late change's top 1,276 of 1,276; partitions 44 of 44 register file windows each; every run passes | runs/drc_cover_3.rst, `make drc-cover` | b816cdd |
 | Sign-off, partition / top | SIGNOFF PASS | PASS (29 checks) / PASS (30 checks); the top's DRC finds no M4.W.3 marker in its 92 windows, against 1,276 in release 1.0 | release 1.4 | d83aed7 |
-| Release bar, every level | pass | SIGNOFF PASS under `--release` on release 1.1's layouts: partition 29 checks, top 30, late change's partition 30, late change's top 30; the top laid out again in release 1.4 was not run under the bars | runs/release_1_1.rst | b816cdd |
+| Release bar, every level | pass | SIGNOFF PASS under `--release` on release 1.1's layouts: partition 29 checks, top 30, late change's partition 30, late change's top 30; release 1.4's top passes them too (30 checks) | runs/release_1_1.rst, runs/release_1_4.rst | b816cdd, d83aed7 |
 | Late change: cells changed or moved | < 5% | 1.76% (122 added, 20 removed, 10 resized, 181 moved of 18,884) | release, `frozen` and `goals` | b816cdd |
 | Late change: outline, pins, macros unmoved | unmoved | outline, pins and pin order by the `frozen` check; the 8 register files by `make eco-macros-unmoved` | release | b816cdd |
 | Late change: sign-off at the same limits in all four placed contexts | SIGNOFF PASS | partition PASS (30 checks), hold +3.8 / +2.7 ps, setup +38.5 ps; top with all four placements PASS (30 checks); flat setup +36.4 ps, hold +17.1 / +2.6 ps | release 1.4 | d83aed7 |
