@@ -256,7 +256,11 @@ the number of records accepted in the window per 1000 cycles of it.
 ``merge_per_kcycle`` is measured the same way at egress: its window runs from
 the aggregate that covers the 512th record in merge order to the one that
 covers the 512th from the end, and it counts the records that the aggregates in
-the window cover. Both figures are rounded to whole numbers and must be 1000.
+the window cover. Both figures are rounded to whole numbers. On every draw
+within the 512-record bound, ``ingress_per_kcycle`` rounds to 1000 and
+``merge_per_kcycle`` to at least 999. A stretch of the merge order that takes
+one partition faster than its pops and buffer entries supply it costs a few
+cycles at egress. On the workload run's own draw both figures must be 1000.
 
 Control and status
 ------------------
