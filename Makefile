@@ -126,37 +126,35 @@ agg_combiner-bumps: build/agg_combiner/final/agg_combiner.def
 eco-macros-unmoved:
 	scripts/macros_unmoved fakeregfile_128x64 $(PARTITION)/final/agg_partition.def $(ECO_PARTITION)/final/agg_partition.def
 
-# DRC again where the landing stage changed the layout
+# DRC over the windows that sign-off's own draw leaves out
 # Each sign-off run checks a sample of the die's 10 um windows (36 of the
 # partition's 88, 92 of the top's 459), drawn by its seed and weighted
-# towards windows with many signal wires. The landing stage changes only the
-# register files' supply joins, so the partitions need every window over a
-# register file, and the tops every window in which release 1.0's runs found
-# an M4.W.3 marker on those joins. Those runs, made by this target in a
-# checkout of c41f7e9, lie in DRC_EARLIER, one seedN folder each, the late
-# change's top's being its release run with the default draw (seed 0). A
-# seed draws the same windows on both layouts, which the cover checks. A run
-# is redone when a DEF that its GDS was streamed from changes. The runs stand
-# outside CI and make signoff, one at a time.
+# towards windows with many signal wires, so a seed's windows follow the
+# layout and the seeds below belong to the layouts that they were picked
+# for. The landing stage changes only the register files' supply joins, so
+# the partitions need every window over a register file. The top needs every
+# window that holds its own signal wires. The late change's top has the
+# frozen top's DEF, and each seed draws the same windows on both, so it takes
+# the same seeds. A run is redone when a DEF that its GDS was streamed from
+# changes. The runs stand outside CI and make signoff, one at a time.
 DRC_COVER ?= build/drc-cover
-DRC_EARLIER ?= build/drc-cover-1_0
 DRC_THREADS ?= $(TOOL_THREADS)
 PYTHON_EXE ?= python3
 DRC_LEVELS := agg_partition agg_partition_eco agg_combiner agg_combiner_eco
 DRC_LEVELS_1GHZ := agg_partition_1ghz agg_combiner_1ghz
 DRC_SEEDS_agg_partition := 11 50 74 27 107 21 30 53 55 89 169 17 34 52 98 103
 DRC_SEEDS_agg_partition_eco := 11 7 107 50 97 147 49 52 75 128 0 9 53 56 169
-DRC_SEEDS_agg_combiner := 42 71 65 54 3 56 61 49 32 70 40 38 45 47 1 55 27 57 33 34 0 35 53 68 31 10 64 39 29 60 59 11 50 48 43 62
-DRC_SEEDS_agg_combiner_eco := 0
+DRC_SEEDS_agg_combiner := 15 20 24 59 9 202 117 14 119
 DRC_MACROS := --need macros --macro fakeregfile_128x64 --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
 DRC_NEED_agg_partition := $(DRC_MACROS) --against $(PARTITION)/results/asap7/agg_partition/landings_before/6_final.gds
 DRC_NEED_agg_partition_eco := $(DRC_MACROS)
-DRC_NEED_agg_combiner := --need rechecked --rerun $(DRC_EARLIER)/agg_combiner --marked M4.W.3
-DRC_NEED_agg_combiner_eco := --need rechecked --rerun $(DRC_EARLIER)/agg_combiner_eco --marked M4.W.3
-# The grade's layouts are new, so its partition needs every window and its
-# top every window that holds the top's own signal wires.
+DRC_NEED_agg_combiner := --need wires
+DRC_SEEDS_agg_combiner_eco := $(DRC_SEEDS_agg_combiner)
+DRC_NEED_agg_combiner_eco := --need wires
+# The grade's partition needs every window, and its top every window that
+# holds the top's own signal wires.
 DRC_SEEDS_agg_partition_1ghz := 2 14 98 45 128 76 75 63 21 27 169 55 113 57 107
-DRC_SEEDS_agg_combiner_1ghz := 15 20 30 24 9 6 27 14 3 59 31 62
+DRC_SEEDS_agg_combiner_1ghz := 15 30 24 14 59 9 202 101 217
 DRC_NEED_agg_partition_1ghz := --need all
 DRC_NEED_agg_combiner_1ghz := --need wires
 # the DEFs that a level's GDS is streamed from, the partition's among them for a top
