@@ -45,7 +45,7 @@ help:
 	@echo "agg_combiner-overview       picture of the whole routed die for the README"
 	@echo "agg_partition-landings-check the landing stage's GDS against its input: supply joins alone differ"
 	@echo "ir-sum                      static drop of both levels against the whole budget"
-	@echo "drc-cover                   DRC runs with further seeds until every window is drawn, outside make signoff"
+	@echo "drc-cover                   DRC runs with further seeds over the windows that each level needs, outside make signoff"
 	@echo "eco-macros-unmoved          the late change's register files where the frozen partition has them"
 	@echo "eco                         the late change on the frozen partition, and the top around it"
 	@echo "handoff                     hand-off views of both levels and of the late change"

@@ -91,6 +91,53 @@ two 'tool:' rows stay in signoff/pending and ``make metal-only-check``
 stands in: the top's outline, 842 pins and 47,915 components equal the
 base's, and only M2 to M5 and V1 to V4 differ in its GDS.
 
+Release bars
+------------
+
+``signoff run --release`` on the layouts of this run, one at a time after
+it::
+
+  SIGNOFF PASS agg_combiner: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS agg_combiner_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS agg_combiner_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each report says ``"release": true``. Their figures equal the run's: setup
++63.9 ps and hold +8.9 ps at the 900 MHz tops, +52.8 ps and +7.0 ps at the
+1 GHz base top. The partitions are release 1.1's and release 1.3's, which
+passed the bars on the same layouts (runs/release_1_1.rst,
+runs/release_1_3.rst). The metal revision's top was not run under the bars,
+since its two 'tool:' rows are open and the bars take nothing open.
+
+DRC cover
+---------
+
+The sign-off command's DRC alone, with further seeds, over every window of
+both new tops that holds the top's own signal wires (``make drc-cover``,
+runs/drc_cover_tops_1_4.rst). Every run passes, with markers only in the 16
+rules that stock blocks break too, which the command does not judge:
+
+============== ====== =========================== ==================
+Top            Runs   Windows with own wires      Windows in all
+============== ====== =========================== ==================
+900 MHz        9      118 of 118                  196 of 459
+Late change    9      118 of 118                  196 of 459
+1 GHz base     9      117 of 117                  202 of 459
+============== ====== =========================== ==================
+
+The windows left unchecked lie inside the partitions, which did not change
+and whose covers stand. The metal revision's top is checked by its sign-off
+run's own draw alone.
+
+Hand-off
+--------
+
+``make handoff`` in a clean checkout of d83aed7 with an empty build folder
+(17 minutes, 6 threads) built the hand-off views of every level: 145 files
+with their MD5SUMS list, 42 of them the metal revision's. Its eight final
+DEFs are the files that the sign-off runs judged (same checksums), and its
+GDS files equal them shape for shape (KLayout's layout comparison; only the
+GDS header dates differ).
+
 CI
 --
 
@@ -144,15 +191,6 @@ Open
   measures stay as 'tool:' rows in signoff/pending (tried again in this
   run), with ``make metal-only-check`` in their place, so that
   configuration gives ``SIGNOFF OPEN``.
-- The release bars: ``signoff run --release signoff/agg_combiner.toml`` on
-  the new 900 MHz top, after this run, gave ``SIGNOFF PASS agg_combiner: 30
-  passed`` with ``"release": true``. The other new tops were not run under
-  the bars, for time; each passed every check above but the metal
-  revision's two.
-- ``make drc-cover`` and ``make drc-cover-1ghz`` were not run again over the
-  new tops. Each top's sign-off drew its own 92 windows, all clean of judged
-  rules, and the 900 MHz top shows no M4.W.3 marker.
-- ``make handoff`` was not run on this commit.
 - The hold margins at FF stay small: +2.6 ps flat in the late change, +3.3
   ps flat in the frozen design, +4.9 ps flat in the grade.
 - The sign-off run shared the machine, so its time is no measure of the

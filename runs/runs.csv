@@ -76,3 +76,6 @@ release_1_4,agg_partition_1ghz,sign-off,53.4,0.0,4.9,0 (detailed route),0 (drc),
 release_1_4,agg_combiner_1ghz,sign-off,52.8,0.0,7.0,0 (detailed route),0 (drc),6532.5,runs/release_1_4.rst
 release_1_4,agg_partition_1ghz_metal,sign-off,53.4,0.0,4.9,0 (detailed route),0 (drc),2950.6,runs/release_1_4.rst
 release_1_4,agg_combiner_1ghz_metal,sign-off (frozen and its goals open: tool),52.8,0.0,7.0,0 (detailed route),0 (drc),6532.5,runs/release_1_4.rst
+drc_cover_tops_1_4,agg_combiner,drc,,,,,0 (118 of 118 own-wire windows; 196 of 459; 9 runs),,runs/drc_cover_tops_1_4.rst
+drc_cover_tops_1_4,agg_combiner_1ghz,drc,,,,,0 (117 of 117 own-wire windows; 202 of 459; 9 runs),,runs/drc_cover_tops_1_4.rst
+drc_cover_tops_1_4,agg_combiner_eco,drc,,,,,0 (118 of 118 own-wire windows; 196 of 459; 9 runs),,runs/drc_cover_tops_1_4.rst

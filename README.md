@@ -35,8 +35,11 @@ stops on its start (the two 'tool:' rows of release 1.3, tried again), and
 passes all 40 steps: flat timing, the scan flush, the drop sum and every own
 check pass in all four designs. Every timing figure stays positive (900 MHz
 top setup +63.9 ps, hold +29.3 / +8.9 ps; 1 GHz top +52.8 ps, +24.6 /
-+7.0 ps; flat +32.6 ps and +51.0 ps). The 900 MHz top also passes the release
-bars; the 1 GHz tops were not run under them (runs/release_1_4.rst).
++7.0 ps; flat +32.6 ps and +51.0 ps). Both 900 MHz tops and the 1 GHz
+base top pass the release bars. Further DRC runs check every window that
+holds the top's own signal wires in each new top and pass, and `make
+handoff` at d83aed7 builds the hand-off views (145 files) from the
+signed-off layouts (runs/release_1_4.rst, runs/drc_cover_tops_1_4.rst).
 
 **Release 1.3, commit 2c025a6: the 1 GHz base is signed off at both
 levels, and its metal revision at the partition; the metal revision's top
@@ -150,10 +153,9 @@ is given at SS and FF.
 | Static IR drop, partition share | 1.0% | 0.88% | release, `ir` | b816cdd |
 | Static IR drop, top share | 2.0% | VDD 1.32%, VSS 1.71% | release 1.4, `ir` | d83aed7 |
 | Static IR drop, both levels | 3% | VDD 1.90%, VSS 2.60% | release 1.4, `make ir-sum` | d83aed7 |
-| DRC over the whole die | every window | release 1.0's layouts: partition 88 of 88, late change 88 of 88, top 369 of 459 with all 116 that hold its own signal wires (runs/drc_cover_2.rst); again after the landing stage: see the next row | `make drc-cover` | c41f7e9 |
-| DRC again where the landing stage changed the layout | every register file window of the partition; every window where a 1.0 run found M4.W.3 at the tops | frozen top: all 36 seeds, 17,678 of 17,678 earlier markers rechecked, none found; late change's top 1,276 of 1,276; partitions 44 of 44 register file windows each; every run passes | runs/drc_cover_3.rst, `make drc-cover` | b816cdd |
+| DRC over every window | every partition window; every top window with the top's own signal wires | top 118 of 118 (9 runs, 196 of 459 windows in all), late change's top 118 of 118 (the same 9 seeds); partitions 88 of 88 each (release 1.0's layouts), with all 44 register file windows again after the landing stage; every run passes | runs/drc_cover_tops_1_4.rst, runs/drc_cover_2.rst, runs/drc_cover_3.rst, `make drc-cover` | d83aed7, b816cdd |
 | Sign-off, partition / top | SIGNOFF PASS | PASS (29 checks) / PASS (30 checks); the top's DRC finds no M4.W.3 marker in its 92 windows, against 1,276 in release 1.0 | release 1.4 | d83aed7 |
-| Release bar, every level | pass | SIGNOFF PASS under `--release` on release 1.1's layouts: partition 29 checks, top 30, late change's partition 30, late change's top 30; release 1.4's top passes them too (30 checks) | runs/release_1_1.rst, runs/release_1_4.rst | b816cdd, d83aed7 |
+| Release bar, every level | pass | SIGNOFF PASS under `--release`: top 30 checks and late change's top 30 on release 1.4's layouts; partition 29 and late change's partition 30 on the same partition layouts in release 1.1's run | runs/release_1_4.rst, runs/release_1_1.rst | d83aed7, b816cdd |
 | Late change: cells changed or moved | < 5% | 1.76% (122 added, 20 removed, 10 resized, 181 moved of 18,884) | release, `frozen` and `goals` | b816cdd |
 | Late change: outline, pins, macros unmoved | unmoved | outline, pins and pin order by the `frozen` check; the 8 register files by `make eco-macros-unmoved` | release | b816cdd |
 | Late change: sign-off at the same limits in all four placed contexts | SIGNOFF PASS | partition PASS (30 checks), hold +3.8 / +2.7 ps, setup +38.5 ps; top with all four placements PASS (30 checks); flat setup +36.4 ps, hold +17.1 / +2.6 ps | release 1.4 | d83aed7 |
@@ -198,8 +200,8 @@ flat-timing` on both levels' sign-off outputs; hold is at SS and FF.
 | SLVT share | <= 32% of cells | partition 1.3%, top 2.3% | 2.0%, 1.5% | 2.0%, 1.5% |
 | Static IR drop: partition / top / both levels | 1.0% / 2.0% / 3% | VDD 0.58 / 1.42 / 2.00%, VSS 0.53 / 1.83 / 2.36% | VDD 0.58 / 1.42 / 2.00%, VSS 0.81 / 1.84 / 2.65% | the same |
 | Power, whole block (workload, TT) | | 297.6 mW | 297.5 mW | 297.5 mW |
-| Sign-off, partition / top | SIGNOFF PASS | PASS / PASS, and under `--release` | PASS (30 checks) / PASS (30 checks) | PASS (30 checks) / OPEN (29 passed): `frozen` and its goals stand as 'tool:' rows |
-| DRC over every window | every partition window; every top window with the top's own signal wires | 88 of 88, 115 of 115 (runs/drc_cover_1ghz.rst) | 88 of 88 (15 runs), 115 of 115 (12 runs); every run passes (runs/drc_cover_1ghz_base.rst, `make drc-cover-1ghz`) | the metal levels' own sign-off draws |
+| Sign-off, partition / top | SIGNOFF PASS | PASS / PASS, and under `--release` | PASS (30 checks) / PASS (30 checks); under `--release`, the partition in release 1.3's run and the top in release 1.4's | PASS (30 checks) / OPEN (29 passed): `frozen` and its goals stand as 'tool:' rows |
+| DRC over every window | every partition window; every top window with the top's own signal wires | 88 of 88, 115 of 115 (runs/drc_cover_1ghz.rst) | partition 88 of 88 (15 runs, on release 1.3's partition), top 117 of 117 (9 runs, 202 of 459 in all); every run passes (runs/drc_cover_1ghz_base.rst, runs/drc_cover_tops_1_4.rst, `make drc-cover-1ghz`) | the metal levels' own sign-off draws |
 | Release 1.1's partitions unchanged | byte-identical | yes | yes, the frozen and the late change's partition (`make release-1-1-partitions`); the top is laid out again | the same |
 
 The drop and power figures rest on the register files' typical-only view
@@ -240,7 +242,7 @@ open today, for the metal revision's top (signoff/pending, runs/metal_revision_1
 | `make signoff` | `make layouts`, the whole sign-off run of both levels, then flat timing across both levels, the scan flush of all 104 chains, the landing stage's GDS check (`make agg_partition-landings-check`), the sum of both levels' IR drop, the SLVT share, the floorplan checks and the four-state reset check; then the same for the late change; then the comparison of release 1.1's two partitions with its release run (`make release-1-1-partitions`); then the same checks for the 1 GHz grade, with the grade's register files held where release 1.1 has them, the port distances against the pin strip and the spare cell checks; then the metal revision's sign-off runs, flat timing, scan flush, drop sum, SLVT share, spare check and metal-only GDS check. It closes with a count of passed and failed steps. |
 | `make signoff-1ghz` | The 1 GHz grade alone: its layouts (`make layouts-1ghz`, the metal revision included), the whole sign-off run of both its levels and of its metal revision, and the checks across them. |
 | `make metal` | The metal revision: the change on the base's routed partition, its views, and the base top merged around it. |
-| `make drc-cover` | The sign-off command's DRC alone with further seeds on both partitions and both tops, over every window that the landing stage changed (runs/drc_cover_3.rst), and on the 1 GHz grade over every window of its partition and every window with its top's own wires (`make drc-cover-1ghz`, runs/drc_cover_1ghz.rst for release 1.2's layouts and runs/drc_cover_1ghz_base.rst for release 1.3's base); outside CI and `make signoff`. |
+| `make drc-cover` | The sign-off command's DRC alone with further seeds: on both 900 MHz partitions over every register file window, which the landing stage changed (runs/drc_cover_3.rst); on both 900 MHz tops over every window with the top's own wires (runs/drc_cover_tops_1_4.rst); and on the 1 GHz grade over every window of its partition and every window with its top's own wires (`make drc-cover-1ghz`, runs/drc_cover_1ghz_base.rst, runs/drc_cover_tops_1_4.rst); outside CI and `make signoff`. |
 | `make bench` | The testbench, coverage and mutant checks of both levels. |
 | `make bench-1ghz` | The testbench of both levels of the 1 GHz grade at its period. |
 | `make bench-metal` | The patched testbench of both levels of the metal revision. |
