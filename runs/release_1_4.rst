@@ -188,9 +188,11 @@ Open
 ----
 
 - The metal revision's top: its frozen check and the goals that it
-  measures stay as 'tool:' rows in signoff/pending (tried again in this
-  run), with ``make metal-only-check`` in their place, so that
-  configuration gives ``SIGNOFF OPEN``.
+  measures stay as 'tool:' rows in signoff/pending, with ``make
+  metal-only-check`` in their place, so that configuration gives ``SIGNOFF
+  OPEN``. They were tried again in this run and once more after the DRC
+  cover (``--only frozen,goals``), each time with the same ``frozen.start
+  is the final layout itself``.
 - The hold margins at FF stay small: +2.6 ps flat in the late change, +3.3
   ps flat in the frozen design, +4.9 ps flat in the grade.
 - The sign-off run shared the machine, so its time is no measure of the
